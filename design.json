@@ -1,0 +1,41 @@
+{
+  "top": "uoq",
+  "files": [
+    "rtl/uoq_pkg.sv",
+    "rtl/uoq_clock_gate.sv",
+    "rtl/uoq_sync.sv",
+    "rtl/uoq_reset_sync.sv",
+    "rtl/uoq_sram_64x64.sv",
+    "rtl/uoq_reset.sv",
+    "rtl/uoq_byteq.sv",
+    "rtl/uoq_align.sv",
+    "rtl/uoq_steer.sv",
+    "rtl/uoq_flush.sv",
+    "rtl/uoq_uopq.sv",
+    "rtl/uoq_head.sv",
+    "rtl/uoq_merge.sv",
+    "rtl/uoq_apb.sv",
+    "rtl/uoq_tap.sv",
+    "rtl/uoq_mbist.sv",
+    "rtl/uoq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",  "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0,  "target_ns": 10.0},
+    {"port": "tck",  "period_ns": 40.0,  "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false},
+    {"port": "trst_n",  "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/uoq_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/uoq_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
