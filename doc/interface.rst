@@ -339,7 +339,9 @@ access was in progress.
 
 A transfer takes a setup phase and an access phase, and ``apb_pready`` rises
 once the core side has answered, at most eight ``pclk`` cycles into the
-access phase. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
+access phase. The front end starts the core access in the setup phase, so it
+does not read ``apb_penable``. Write data bits above the widest register
+field (bit 8) are not read. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
 which ``apb_pready`` is high. Accesses are performed one at a time in the
 order of the transfers.
 
@@ -350,7 +352,9 @@ order of the transfers.
 --------------------
 
 The instruction register is four bits long. Capture-IR loads 0001, and
-Test-Logic-Reset selects IDCODE. The block has no boundary-scan register.
+Test-Logic-Reset selects IDCODE and clears the MBIST register, whether it is
+reached through ``trst_n`` or through TMS, because IEEE 1149.1 requires the
+test logic to be inactive there. The block has no boundary-scan register.
 
 ===========  ======  ======  ===================================================
 Instruction  Code    Length  Data register
@@ -374,10 +378,11 @@ Bit      Name     Capture-DR / Update-DR
                   taken only while select is 1
 2        done     Captures 1 once a run has ended / ignored
 16:3     fail     Captures one flag per macro, set when a read of the run
-                  differed / ignored
+                  differed, and 0 until done is 1 / ignored
 =======  =======  ==============================================================
 
-A run tests every one of the 14 macros in parallel with March C- at the core
+A start is taken when the select bit written by the same update is 1, so
+select and start can be written in one scan. A run tests every one of the 14 macros in parallel with March C- at the core
 clock and takes about 700 core cycles. The fail bits follow the order
 u_byteq0 banks 0 to 2, u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and
 u_uopq1 banks 0 to 3, from bit 3 up. done and fail keep their values until
