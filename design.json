@@ -7,6 +7,7 @@
     "rtl/uoq_reset_sync.sv",
     "rtl/uoq_sram_64x64.sv",
     "rtl/uoq_reset.sv",
+    "rtl/uoq_fetch.sv",
     "rtl/uoq_byteq.sv",
     "rtl/uoq_align.sv",
     "rtl/uoq_steer.sv",
@@ -21,21 +22,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "tck",  "period_ns": 40.0,  "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "trst_n",  "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "uoq_tb",
+    "files": [
+      "model/uoq_model.sv",
+      "tb/uoq_tb_pkg.sv",
+      "tb/uoq_apb_master.sv",
+      "tb/uoq_tap_driver.sv",
+      "tb/uoq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tap",
+      "+test=steering",
+      "+test=redirect",
+      "+test=bist",
+      "+test=errcount",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/uoq_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/uoq_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/uoq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
