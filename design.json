@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=single",

@@ -219,7 +219,9 @@ The decoders keep this contract, because the port has no ready signal:
 Micro-ops are always accepted. A micro-op that breaks the contract is
 dropped and counted in ERRCOUNT (3.1). A micro-op is taken as breaking it
 when no window of its thread is outstanding, or when its epoch is not the
-thread's and the thread is not draining (2.5).
+thread's and the thread is not draining (2.5). A micro-op of a stale epoch
+still retires one outstanding window, so a decoder that breaks the contract
+cannot leave a thread waiting for ever.
 
 2.3 Micro-op queue and merge
 ----------------------------
@@ -382,7 +384,8 @@ Bit      Name     Capture-DR / Update-DR
 =======  =======  ==============================================================
 
 A start is taken when the select bit written by the same update is 1, so
-select and start can be written in one scan. A run tests every one of the 14 macros in parallel with March C- at the core
+select and start can be written in one scan. The core sees a new select or
+start within four ``clk`` cycles after Update-DR, through its synchronizers. A run tests every one of the 14 macros in parallel with March C- at the core
 clock and takes about 700 core cycles. The fail bits follow the order
 u_byteq0 banks 0 to 2, u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and
 u_uopq1 banks 0 to 3, from bit 3 up. done and fail keep their values until
@@ -405,9 +408,9 @@ The contents of the queues are lost.
 ``rst_n`` low starts the core reset period. Its synchronizer releases the
 core logic two ``clk`` edges after ``rst_n`` rises, and the period then
 lasts 16 more cycles, the longest decoder round trip. ``fetch_reset`` and
-``ren_reset`` are registered and high for the whole period: they rise at the
-first ``clk`` edge at which ``rst_n`` is low and fall 18 or 19 edges after
-it rises. During the period
+``ren_reset`` are registered, equal in every cycle and high for the whole
+period: they rise at the first ``clk`` edge at which ``rst_n`` is low and
+fall 18 or 19 edges after it rises. During the period
 
 * both threads' queues are empty, the epochs are 0, the credits are 24 and
   the registers are at their reset values,
@@ -454,6 +457,9 @@ APB access starts within four pclk cycles   pslverr and no effect, or normal
 after rst_n rises                           completion (order free)
 APB access starts four or more pclk         normal completion
 cycles after rst_n rises
+APB access in flight when rst_n falls       pslverr and no effect, or normal
+                                            completion, within eight pclk
+                                            cycles (order free)
 APB write and core update of the same       ERRCOUNT: the write wins, and a drop
 register in one cycle                       in the same cycle is lost
 Fetch beat and redirect of its thread in    beat dropped

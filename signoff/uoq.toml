@@ -115,6 +115,8 @@ lib   = "build/flow/lib/fakeregfile_64x64.lib"
 [power]
 workload = "test=workload"
 mode     = "func"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 
 # ============================================================================
 # Scan
