@@ -384,8 +384,9 @@ Bit      Name     Capture-DR / Update-DR
 =======  =======  ==============================================================
 
 A start is taken when the select bit written by the same update is 1, so
-select and start can be written in one scan. The core sees a new select or
-start within four ``clk`` cycles after Update-DR, through its synchronizers. A run tests every one of the 14 macros in parallel with March C- at the core
+select and start can be written in one scan. The start follows the select by one
+``tck`` cycle, and the core sees both through its synchronizers within two
+``tck`` cycles after Update-DR. A run tests every one of the 14 macros in parallel with March C- at the core
 clock and takes about 700 core cycles. The fail bits follow the order
 u_byteq0 banks 0 to 2, u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and
 u_uopq1 banks 0 to 3, from bit 3 up. done and fail keep their values until
