@@ -2,11 +2,16 @@
 # uoq.sdc : clocks, port budgets and crossings of the uoq block
 # ============================================================================
 
-# The flow reads this file alone, with scan_en and scan_mode free so that the
-# shift paths get hold repair too. Each sign-off mode sets the core period and
+# The flow reads this file alone. Each sign-off mode sets the core period and
 # its case analysis first, then sources this file.
 if {![info exists core_period]} {
   set core_period 1111
+
+  # scan_mode only holds the synchronized resets inactive for test, and its
+  # paths through the core reset are false in operation, so the flow holds
+  # it at 0 to keep them out of timing repair. scan_en stays free, so that
+  # the shift paths still get hold repair.
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # ============================================================================

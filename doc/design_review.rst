@@ -35,10 +35,10 @@ R4     BIST starts during traffic, pointers keep     medium    While the BIST se
 R5     A synchronizer on ``trst_n`` holds the TAP    medium    ``trst_n`` resets the controller directly.  bench ``test=tap``
        in reset for two TCK edges, and a TMS
        sequence from the first edge goes wrong.
-R6     A decoder that returns two micro-ops for one  medium    The decoder contract is stated (interface   bench ``test=contract``
+R6     A decoder that returns two micro-ops for one  medium    The decoder contract is stated (interface   bench ``test=errcount``
        window overwrites or loses an entry.                    2.2). A micro-op with no outstanding
                                                                window is dropped and counted in ERRCOUNT.
-R7     A thread on an instruction-cache miss drains  medium    ``fetch_stall`` marks a thread as stalled   bench ``test=stall``
+R7     A thread on an instruction-cache miss drains  medium    ``fetch_stall`` marks a thread as stalled   bench ``test=steering``
        its queues, is always the emptier one and               for steering (interface 2.1).
        is picked every cycle, so nothing is
        fetched.
@@ -51,8 +51,8 @@ R9     Six slots per cycle over a thousand cycles    medium    The figure counts
 R10    Budgets for ``ren_credit``, ``fetch_ready``,  medium    The specification gives them the budget of  signoff ``sdc`` check
        ``fetch_pick`` and the scan ports were not              their edge, with the reason (interface
        in the requirements.                                    1.6).
-R11    The cell ceiling of 100,000 lets synthesis    medium    No change to the ceiling, which guards      project script
-       reach three times the planned size.                     against a runaway synthesis. The planned    ``scripts/count_instances``
+R11    The cell ceiling of 100,000 lets synthesis    medium    No change to the ceiling, which guards      ``make check-floorplan``
+       reach three times the planned size.                     against a runaway synthesis. The planned    (instance count)
                                                                size is held by HEAD_DEPTH and by the
                                                                instance count that the project reports.
 R12    Registering TMS and TDI, as the edge rule     medium    The flop-only port rule applies to the      signoff port budgets, bench

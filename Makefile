@@ -1,0 +1,195 @@
+# ============================================================================
+# Makefile : uoq block flow from RTL to placement
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 4
+
+WORK    := build/flow
+RESULTS := $(WORK)/results/asap7/uoq/base
+STAMPS  := $(WORK)/stamps
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC ?= constraints/uoq.sdc
+
+KIT_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+MACRO_LIB     := $(WORK)/lib/fakeregfile_64x64.lib
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             WORK_HOME=$(CURDIR)/$(WORK) \
+             UOQ_BUILD=$(CURDIR)/$(WORK) \
+             NUM_CORES=$(NUM_CORES) \
+             VERILOG_FILES='$(abspath $(RTL))' \
+             SDC_FILE=$(abspath $(SDC)) \
+             DONT_USE_CELLS='$(DONT_USE)' \
+             $(if $(HEAD_DEPTH),HEAD_DEPTH=$(HEAD_DEPTH))
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+
+# Settings that change results; thread counts and paths don't
+SETTINGS := DONT_USE_CELLS=$(DONT_USE) HEAD_DEPTH=$(HEAD_DEPTH) $(notdir $(RTL))
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+COMMON := flow/config.mk
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# A stage runs again when the content of its inputs changes. Its .hash stamp
+# lists the hash of every input file and of the upstream stage's stamp, and is
+# rewritten only when that list changes. A stage whose result is gone runs
+# again too.
+#   $(1) stage, $(2) input files, $(3) upstream stage, $(4) result
+define inputs
+$(if $(wildcard $(strip $(4))),,$(shell rm -f $(STAMPS)/$(1).done))
+
+$(STAMPS)/$(1).hash: FORCE $(if $(strip $(3)),$(STAMPS)/$(strip $(3)).hash)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(if $(strip $(3)),$(STAMPS)/$(strip $(3)).hash); echo "$(SETTINGS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+
+.PHONY: $(1)
+$(1): $(STAMPS)/$(1).done
+endef
+
+# An ORFS stage, as above, run by its steps $(5)
+define stage
+$(call inputs,$(1),$(2),$(3),$(4))
+
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).hash $(if $(strip $(3)),$(STAMPS)/$(strip $(3)).done)
+	$(ORFS) $(5)
+	@touch $$@
+endef
+
+# Macro Liberty without its placeholder power
+$(eval $(call inputs,lib,$(KIT_MACRO_LIB) flow/macro_lib.tcl,,$(MACRO_LIB)))
+$(STAMPS)/lib.done: $(STAMPS)/lib.hash
+	@mkdir -p $(dir $(MACRO_LIB))
+	tclsh flow/macro_lib.tcl $(KIT_MACRO_LIB) $(MACRO_LIB)
+	@touch $@
+
+$(eval $(call stage,synth,$(COMMON) flow/synth.mk $(RTL) $(SDC),lib,\
+  $(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+
+$(eval $(call stage,floorplan,$(COMMON) flow/floorplan.mk flow/geometry.tcl \
+  flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/pdn.tcl,synth,$(RESULTS)/2_floorplan.odb,do-floorplan))
+
+# The floorplan places every pin, so the two steps that would place them
+# before global placement are copies
+$(eval $(call inputs,global_place,$(COMMON) flow/place.mk flow/scan.tcl flow/scan_stitch.tcl,\
+  floorplan,$(RESULTS)/3_3_place_gp.odb))
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.hash $(STAMPS)/floorplan.done
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	@touch $@
+
+$(eval $(call stage,place,$(COMMON) flow/place.mk,global_place,\
+  $(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# Bump view, from the die and keep-out, and its check against them
+BUMPS := views/uoq_bumps.txt
+.PHONY: bumps check-bumps
+bumps:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  UOQ_BUMPS=$(CURDIR)/$(BUMPS)
+
+check-bumps:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  UOQ_BUMPS=$(CURDIR)/$(WORK)/uoq_bumps.txt
+	@cmp $(BUMPS) $(WORK)/uoq_bumps.txt || \
+	  { echo "$(BUMPS) is out of date: run 'make bumps'"; exit 1; }
+
+# Layout picture of the placed block
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_LEF)/fakeregfile_64x64.lef
+.PHONY: picture
+picture: place
+	@mkdir -p $(WORK)/picture
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(WORK)/picture/uoq_place.def \
+	  $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -rd def=$(WORK)/picture/uoq_place.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd bumps=$(BUMPS) -rd png=runs/uoq_placed.png -r flow/picture.py
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# CI gate: the flow through global placement, its constraints and supplies
+.PHONY: ci-place
+ci-place: global_place check-bumps
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
+
+# Setup slack by unit after global placement, in functional mode
+.PHONY: report-place
+report-place: global_place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  UOQ_STAGE=3_3_place_gp UOQ_SDC=$(CURDIR)/constraints/uoq_func.sdc
+
+# Floorplan and scan targets on a placed database
+DATABASE ?= $(RESULTS)/3_place.odb
+.PHONY: check-floorplan
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  UOQ_DATABASE=$(abspath $(DATABASE)) UOQ_CHECK_EDIT=$(UOQ_CHECK_EDIT)
+
+# The same check must fail on a database with known faults
+BAD_FLOORPLAN := tests/cases/check_floorplan_bad.tcl
+.PHONY: check-floorplan-bad
+check-floorplan-bad: global_place
+	@if $(MAKE) --no-print-directory check-floorplan UOQ_CHECK_EDIT=$(CURDIR)/$(BAD_FLOORPLAN) \
+	    DATABASE=$(RESULTS)/3_3_place_gp.odb \
+	    > $(WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed a database edited by $(BAD_FLOORPLAN)"; exit 1; fi
+	@for item in macro_orientation pin_sides keepout_cells keepout_wires routing_layers; do \
+	  grep "^FAIL  $$item" $(WORK)/check_floorplan_bad.log || \
+	    { echo "check-floorplan missed the fault in $$item"; exit 1; }; done
+	@echo "check-floorplan failed on $(BAD_FLOORPLAN) as it must"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The README's test command. The function checks and the flow through global
+# placement are independent, so 'make -j2 ci' runs them side by side.
+SIGNOFF    ?= signoff
+CI_CHECKS  := lock,design,bench,coverage,mutants
+CI_CORES   ?= 4
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-early check-floorplan-bad
+
+ci-function:
+	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-early: ci-place
+	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --early $(RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff/early
+
+include tests/sim.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK)
+
+.PHONY: FORCE
+FORCE:

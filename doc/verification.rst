@@ -1,0 +1,123 @@
+===================================
+Jejune-UOQ verification plan
+===================================
+
+The block is verified by a self-checking testbench written from
+doc/interface.rst, by the checks of the installed ``signoff`` command and
+by the project's own netlist simulations. This document lists what each
+of them covers.
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+The bench (tb/uoq_tb.sv, top ``uoq_tb``) drives the block from models of
+its neighbours and checks every output against a reference model
+(model/uoq_model.sv), a package of classes written from the specification
+before the RTL. The models are listed in this table.
+
+================  ==============================================================
+Model             Behaviour
+================  ==============================================================
+Fetch             Instruction streams per thread with lengths 1 to 15, taken
+                  branches with targets in mid-beat, skipped bytes, tags,
+                  epochs that follow redirects, ``fetch_stall``
+Decoders          One micro-op per window, in order, up to four per cycle,
+                  round trip of up to 16 cycles; the micro-op is a function of
+                  the window's bytes, length, tag and thread
+Rename            24 credits from the end of the reset period, one returned per
+                  slot after a random delay, stale slots dropped
+Branch unit       Redirects, none while ``ren_reset`` is high
+APB master        Transfers with the setup and access phases
+TAP driver        Instruction and data scans, with a TAP state monitor
+================  ==============================================================
+
+Every cycle the bench checks each window (thread, epoch, bytes up to the
+length, length, taken mark, tag, order) and each slot (micro-op, thread,
+epoch, sequence, order, priority, contiguity, credits), and that no
+instruction or micro-op is lost or duplicated. It checks the redirect rules
+of interface 2.5, the reset outputs, ``fetch_ready`` in reset and BIST,
+``fetch_pick`` where the rule is observable, the registers, the TAP and the
+bound of 256 + HEAD_DEPTH micro-ops per thread.
+
+1.2 Runs
+--------
+
+The bench has twelve runs, named by their plusargs. The table gives what
+each covers.
+
+==========================  =====================================================
+Run                         Covers
+==========================  =====================================================
+test=workload               Both threads streaming, rename held until both queues
+                            are full, then 200 cycles counted; power window
+test=single                 One thread with 4-byte instructions, then the other
+test=latency                Single beats and micro-ops with empty queues
+test=core_reset             ``rst_n`` alone in mid-traffic with windows in the
+                            decoders, APB accesses during and after it (R2, R3,
+                            S4)
+test=apb_reset              Registers, error responses, ``presetn`` alone in each
+                            APB phase and an access right after it (R3)
+test=tap                    IDCODE, BYPASS, Capture-IR, pauses, ``trst_n`` in
+                            mid-scan, a scan from the first edge after it (R5)
+test=steering               Pick rule, a thread stalled for 20 cycles (R7), full
+                            queues with no credits, thresholds
+test=redirect               Held beat (R1), old-path beats, four back-to-back
+                            redirects at the longest round trip (R2, S1), beat and
+                            redirect in one cycle, stale slots (S2)
+test=bist                   BIST through the TAP in mid-traffic and traffic after
+                            it (R4, S3), stopped by TMS, ``rst_n`` and ``trst_n``
+test=errcount               Extra and stale micro-ops (R6), saturation, a write
+                            during drops
+test=random +seed=1, 2      Random lengths, gaps, branches, stalls, redirects,
+                            credit policies and latencies with APB traffic
+==========================  =====================================================
+
+1.3 Figures
+-----------
+
+The runs print the figures that the specification's goals read. The values
+in this table are from the run of the bench on the RTL at commit a2d2c2f.
+
+==========================  ========  =======  ====================================
+Figure                      Value     Limit    Definition
+==========================  ========  =======  ====================================
+uops_per_kcycle_2t          6000      >= 6000  Slots in the 200 cycles from the first
+                                               slot after both queues filled, x 5
+uops_per_kcycle_1t          4000      >= 4000  The same with one thread streaming
+byte_to_window_cycles       6         <= 7     Accepted beat to its first window
+uop_to_slot_cycles          5         <= 7     Micro-op on the port to its slot
+==========================  ========  =======  ====================================
+
+2 Sign-off checks
+=================
+
+``signoff run signoff/uoq.toml`` runs the bench on the RTL and on the
+netlists, coverage, mutants, equivalence, crossings, timing, layout and the
+decks. CI runs the lock, design, bench, coverage and mutants checks on every
+landing. The state of each check is in the README and in signoff/pending.
+
+3 Project checks
+================
+
+The project's own checks cover what ``signoff`` does not. Each prints PASS
+or FAIL, fails when it cannot run, and has a make target that runs it on a
+bad input and expects the failure.
+
+=======================  ===================  ==================================
+Check                    Target               Bad input
+=======================  ===================  ==================================
+Scan shift through       make sim-scan        a chain cut after 100 flops; a
+every chain                                   flop's scan enable tied low
+TAP instructions         make sim-tap         ``tap_tdo_en`` tied high
+BIST through the TAP     make sim-bist        a macro model with a stuck bit
+Four-state start-up      make sim-start       ``fetch_pick`` without its reset
+Floorplan and scan       make check-          a macro turned, a pin moved, a
+targets                  floorplan            cell and a wire over the keep-out
+=======================  ===================  ==================================
+
+The floorplan check covers utilization, the SLVT share, the keep-out, the
+bumps, pin sides and order, macro orientation, routing layers, and the scan
+chains and their balance.
