@@ -2,14 +2,14 @@
 # floorplan.mk : floorplan, macro, pin and power grid settings
 # ============================================================================
 
-# Die from the first synthesis at 48% starting utilization, where
-# utilization = (cell area + macro area) / (core area - keep-out area).
-# First synthesis, HEAD_DEPTH 12: 5,089 um2 of cells and 14 x 234.08 um2 of
-# macros need 17,430 um2 of free core. A 2:1 die of 198 x 99 um has a core
-# of 195.804 x 96.93 um (whole sites and rows), less 1,502 um2 of keep-out:
-# 17,477 um2, or 47.9%.
-export DIE_AREA  = 0 0 198.0 99.0
-export CORE_AREA = 1.08 1.08 196.884 98.01
+# Die from the synthesis at the chosen head depth (16) and 48% starting
+# utilization, where utilization = (cell area + macro area) / (core area -
+# keep-out area). Synthesis gives 5,688 um2 of cells, and the 14 macros take
+# 14 x 234.08 um2, so the core needs 18,677 um2 free. A 2:1 die of
+# 204.6 x 102.3 um has a core of 202.392 x 100.17 um (whole sites and rows)
+# less 1,610 um2 of keep-out: 18,663 um2, or 48.0%.
+export DIE_AREA  = 0 0 204.6 102.3
+export CORE_AREA = 1.08 1.08 203.472 101.25
 
 # Keep-out for the core's digital PLL at the south-east corner, as fractions
 # of the die width and height

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module uoq #(
-  parameter int HEAD_DEPTH = 12
+  parameter int HEAD_DEPTH = 16
 ) (
   // core clock and reset
   input  logic         clk,

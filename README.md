@@ -1,0 +1,80 @@
+# Jejune-UOQ
+
+Jejune-UOQ is the instruction queue, micro-op queue and SMT fetch steering of
+an out-of-order x86 core, one per core of a 64-core server processor. It takes
+16 predecoded fetch bytes per cycle for two threads, cuts up to four
+instructions per cycle into 128-bit decoder windows, queues the returning
+64-bit micro-ops and fills six 72-bit rename slots per cycle. It is one flat
+ASAP7 block with a 900 MHz core clock, 14 fakeregfile_64x64 macros, scan,
+clock gating, memory BIST and an IEEE 1149.1 TAP, with its grid fed from
+package bumps.
+
+![Placed block](runs/uoq_placed.png)
+
+The picture shows the placed block (runs/run-02.rst): byte-queue macro pairs
+in the north band, micro-op bank pairs below them, the keep-out at the
+south-east corner and the seven supply bumps.
+
+**The block is not signed off.** It has been placed but not yet routed, so
+the layout, timing, power and deck checks have not run. signoff/pending lists
+every open item.
+
+## Targets
+
+The table gives each target of the specification against the latest figure
+and the run that measured it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | placed: +119 ps, ideal clocks (HEAD_DEPTH 12) | runs/run-01.rst |
+| Hold at SS and FF | no negative slack | placed: -7.7 ps at FF before the clock tree | runs/run-01.rst |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | not run (no routed block) | |
+| SLVT share | at most 32% of instances | 11.3% after placement | runs/run-01.rst |
+| Longest scan chain | within 5% of the mean | 633 against a mean of 632.4 (+0.10%) | runs/run-01.rst |
+| Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
+| Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
+| Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
+| Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
+| Starting utilization | 48% | 48.9% at HEAD_DEPTH 12 | runs/run-01.rst |
+| Instances | about 50,000 | 41,547 placed at HEAD_DEPTH 12 | runs/run-01.rst |
+
+## Layout
+
+| Path | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| model/ | reference model for the bench, simulation models of the macro and the clock gate |
+| tb/ | self-checking testbench |
+| constraints/ | SDC: the flow file uoq.sdc and one file per mode (func, shift, mbist) |
+| flow/ | OpenROAD flow scripts' configuration and the block's hook scripts |
+| signoff/ | sign-off configuration, locked limits and open items |
+| scripts/ | floorplan and scan target check |
+| tests/ | netlist simulations and their bad inputs |
+| views/ | bump view |
+| doc/ | specification, interface, integration notes, verification plan, review |
+| runs/ | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off,
+with OpenROAD and the OpenROAD flow scripts ($FLOW_HOME, platform asap7),
+Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. Only
+SIGNOFF PASS from `signoff run signoff/uoq.toml` is a sign-off.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make -j2 ci
+
+It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
+through global placement with its checks, `signoff run --early` on the placed
+database and the floorplan check on a bad input. Other targets:
+
+| Target | Does |
+|---|---|
+| make place | synthesis, floorplan, power grid, scan, placement |
+| make check-floorplan | floorplan and scan targets on the placed database |
+| make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
+| make sim-bad | the same checks on bad inputs, each expected to fail |
+| make picture | the layout picture in runs/ |
