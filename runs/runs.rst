@@ -1,0 +1,19 @@
+==================
+Jejune-UOQ runs
+==================
+
+Each run that decided something has a record beside this file. The table
+gives the stage each run reached and its main figures. Setup is the worst
+slack at the slow corner in the functional mode, hold the worst at the fast
+corner, both from the flow's own timing unless the record says otherwise.
+Area is the placed standard-cell area without taps, fill and decap.
+
+=====  =======  ==========  ==========  ========  ========  ========  =====  =========
+Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Area
+                                                            (ps)      flow   (um2)
+=====  =======  ==========  ==========  ========  ========  ========  =====  =========
+01     5c3fb05  placement   12          +119      0         -7.7      --     5,667
+02     e6914be  placement   16          +110      0         -8.1      --     6,081
+=====  =======  ==========  ==========  ========  ========  ========  =====  =========
+
+No run has been routed yet, so there is no DRC count.

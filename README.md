@@ -11,7 +11,7 @@ package bumps.
 
 ![Placed block](runs/uoq_placed.png)
 
-The picture shows the placed block (runs/run-02.rst): byte-queue macro pairs
+The picture shows the placed block at HEAD_DEPTH 16 (runs/run-02.rst): byte-queue macro pairs
 in the north band, micro-op bank pairs below them, the keep-out at the
 south-east corner and the seven supply bumps.
 
@@ -26,17 +26,19 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | placed: +119 ps, ideal clocks (HEAD_DEPTH 12) | runs/run-01.rst |
-| Hold at SS and FF | no negative slack | placed: -7.7 ps at FF before the clock tree | runs/run-01.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | placed: +110 ps, ideal clocks | runs/run-02.rst |
+| Hold at SS and FF | no negative slack | placed: -8.1 ps at FF before the clock tree | runs/run-02.rst |
 | Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | not run (no routed block) | |
-| SLVT share | at most 32% of instances | 11.3% after placement | runs/run-01.rst |
-| Longest scan chain | within 5% of the mean | 633 against a mean of 632.4 (+0.10%) | runs/run-01.rst |
+| SLVT share | at most 32% of instances | 14.7% after placement | runs/run-02.rst |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-02.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
-| Starting utilization | 48% | 48.9% at HEAD_DEPTH 12 | runs/run-01.rst |
-| Instances | about 50,000 | 41,547 placed at HEAD_DEPTH 12 | runs/run-01.rst |
+| Starting utilization | 48% | 48.0% | runs/run-02.rst |
+| Instances | about 50,000 | 43,796 placed (HEAD_DEPTH 16) | runs/run-02.rst |
+
+The bench figures are from the bench on the RTL at commit e6914be.
 
 ## Layout
 
