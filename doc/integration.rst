@@ -25,7 +25,7 @@ Netlist         uoq.v                            Scan- and BIST-inserted final n
 Parasitics      uoq_slow.spef, uoq_fast.spef     Extracted from the routed block
 Constraints     uoq_func.sdc, uoq_shift.sdc,     One file per mode, with the shared
                 uoq_mbist.sdc, uoq.sdc           clock and port file
-Bumps           views/uoq_bumps.csv              Bump positions and nets, committed
+Bumps           views/uoq_bumps.txt              Bump positions and nets, committed
 IR drop         ir_drop.rpt                      Static drop at 1.25 times peak load
 ==============  ===============================  ===================================
 
@@ -71,7 +71,7 @@ The memory BIST is run through the TAP (instruction MBIST, doc/interface.rst
 4 Power
 =======
 
-The block's supply enters only at the package bumps in views/uoq_bumps.csv,
+The block's supply enters only at the package bumps in views/uoq_bumps.txt,
 a 50 um checkerboard that starts 25 um in from the lower-left corner. No bump
 lies over the keep-out at the south-east corner, which holds the core's
 digital PLL. The block draws no current from the chip grid around it. The

@@ -256,7 +256,7 @@ Nothing of the grid crosses the keep-out.
 The bumps form a 50 um VDD/VSS checkerboard that starts 25 um in from the
 die's lower-left corner with a VDD bump. A bump exists where its 16 um pad
 lies inside the die and outside the keep-out. The bump view
-(views/uoq_bumps.csv) lists them and is generated from the die and keep-out
+(views/uoq_bumps.txt) lists them and is generated from the die and keep-out
 by flow/bumps.tcl.
 
 The static drop limit is 3% per rail at 1.25 times the peak-load power. Drop

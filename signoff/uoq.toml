@@ -118,6 +118,16 @@ mode     = "func"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
+# Supply enters only at the package bumps (views/uoq_bumps.txt): three
+# points on the M9 straps under each 16 um pad, from 'make bumps'
+sources.VDD = [["M9", 21.0, 19.0], ["M9", 21.0, 25.0], ["M9", 21.0, 31.0],
+               ["M9", 121.0, 19.0], ["M9", 121.0, 25.0], ["M9", 121.0, 31.0],
+               ["M9", 71.0, 69.0], ["M9", 71.0, 75.0], ["M9", 71.0, 81.0],
+               ["M9", 171.0, 69.0], ["M9", 171.0, 75.0], ["M9", 171.0, 81.0]]
+sources.VSS = [["M9", 79.0, 19.0], ["M9", 79.0, 25.0], ["M9", 79.0, 31.0],
+               ["M9", 29.0, 69.0], ["M9", 29.0, 75.0], ["M9", 29.0, 81.0],
+               ["M9", 129.0, 69.0], ["M9", 129.0, 75.0], ["M9", 129.0, 81.0]]
+
 # ============================================================================
 # Scan
 # ============================================================================
