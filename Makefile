@@ -33,7 +33,8 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              SDC_FILE=$(abspath $(SDC)) \
              DONT_USE_CELLS='$(DONT_USE)' \
              $(if $(HEAD_DEPTH),HEAD_DEPTH=$(HEAD_DEPTH))
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+# The ORFS steps of one stage run in order, even under 'make -j'
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 # Settings that change results; thread counts and paths don't
 SETTINGS := DONT_USE_CELLS=$(DONT_USE) HEAD_DEPTH=$(HEAD_DEPTH) $(notdir $(RTL))
