@@ -104,12 +104,17 @@ before the reset returns while the core side still ignores micro-ops.
 2.5 Head buffer depth
 ---------------------
 
-HEAD_DEPTH sets most of the block's size, because every head entry is 72
-flip-flops feeding the merge network. A refill takes two cycles (count and
-bank address, then read data written), so a thread's head buffer needs its
-two cycles of consumption at the other thread's rate plus one refill of four.
-The planned depth is 12 entries, and 8 to 16 are allowed. The depth was set
-after the first full synthesis from the instance count (runs/).
+HEAD_DEPTH sets most of the block's size, because every head entry is 64
+flip-flops feeding the merge network. The merge adds the thread, epoch and
+sequence bits of the slot, since the sequence counts issued slots across
+redirects. A refill takes two cycles (count and bank address, then read data
+written), so a thread's head buffer needs its two cycles of consumption plus
+one refill of four. The head buffer is circular and entry *e* always loads
+from bank *e* mod 4 with no multiplexer, so the depth must be a multiple of
+four: 8, 12 or 16. The plan was 12. The depth was set to 16, the allowed
+value nearest the planned 50,000 instances (runs/run-01.rst), and the bench
+gives the same throughput and latency at every allowed depth that was run
+(12 and 16).
 
 3 Pipeline
 ==========
@@ -243,15 +248,19 @@ holds the macro input multiplexers on the BIST side.
 5 Floorplan
 ===========
 
-The floorplan follows the data flow from north to south. Its numbers are in
-doc/floorplan.rst, which is written from the first synthesis.
+The floorplan follows the data flow from north to south: fetch bytes into
+the byte-queue macros of the north band, windows out on the upper east edge,
+micro-ops into the bank macros of the middle band, and the merge network and
+slot registers along the south edge. The die, keep-out, macro bands, pins
+and grid are derived in doc/floorplan.rst.
 
 6 Power grid and bumps
 ======================
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid uses M1
-and M2 rails, M5 and M6 straps and wide M8 and M9 straps fed from the bumps.
-Nothing of the grid crosses the keep-out.
+and M2 rails, M5 and M6 straps, M7 straps that join them to the wide M8 and
+M9 straps, and the M9 straps are fed from the bumps. Nothing of the grid
+crosses the keep-out.
 
 The bumps form a 50 um VDD/VSS checkerboard that starts 25 um in from the
 die's lower-left corner with a VDD bump. A bump exists where its 16 um pad
