@@ -82,18 +82,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
                     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
-  # A chain must not end on a synchronizer's first stage, whose output is
-  # metastable by design, so such a flop trades places with the last other
-  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-    if {![string match *stage1_q* [[lindex $order $last 0] getName]]} {
-      break
+  # Flops of other clocks (the APB front end, on pclk) sit at the west edge,
+  # where the chain starts and ends. They go in one run after the first
+  # core flop, so that the scan ports meet only core flops and the chain
+  # changes clock twice at most.
+  set core  {}
+  set other {}
+  foreach flop $order {
+    if {[lindex $flop 3] eq "clk"} {
+      lappend core $flop
+    } else {
+      lappend other $flop
     }
   }
-  set end [expr {[llength $order] - 1}]
-  if {$last != $end} {
-    set moved [lindex $order $last]
-    set order [lreplace $order $last $last [lindex $order $end]]
-    set order [lreplace $order $end $end $moved]
+  if {[llength $core] > 0 && [llength $other] > 0} {
+    set lead 0
+    while {$lead < [llength $core] - 1 \
+           && [string match *stage1_q* [[lindex $core $lead 0] getName]]} {
+      incr lead
+    }
+    set order [concat [lrange $core $lead $lead] $other [lreplace $core $lead $lead]]
+  }
+
+  # A synchronizer's first stage is metastable by design, so it may feed
+  # neither the scan-out port nor a lockup latch. Such a flop trades places
+  # with the nearest earlier flop of its clock that is not one.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    set next [lindex $order [expr {$index + 1}]]
+    set ends [expr {$next eq "" || [lindex $next 3] ne [lindex $flop 3]}]
+    if {!$ends || ![string match *stage1_q* [[lindex $flop 0] getName]]} {
+      continue
+    }
+    for {set swap [expr {$index - 1}]} {$swap >= 0} {incr swap -1} {
+      set candidate [lindex $order $swap]
+      if {[lindex $candidate 3] ne [lindex $flop 3]} {
+        break
+      }
+      if {![string match *stage1_q* [[lindex $candidate 0] getName]]} {
+        set order [lreplace $order $swap $swap $flop]
+        set order [lreplace $order $index $index $candidate]
+        break
+      }
+    }
   }
 
   # Scan-in port to the first flop
