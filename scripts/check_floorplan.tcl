@@ -99,13 +99,20 @@ proc run_checks {} {
   set cell_area  0.0
   set macro_area 0.0
   set cells      0
+  set macros     0
   set slvt       0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     switch [$master getType] {
-      BLOCK { set macro_area [expr {$macro_area + $area}] }
+      BLOCK {
+        set macro_area [expr {$macro_area + $area}]
+        incr macros
+      }
       CORE {
+        if {[string match DECAP* [$master getName]]} {
+          continue
+        }
         set cell_area [expr {$cell_area + $area}]
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -132,6 +139,11 @@ proc run_checks {} {
     [format "starting %.1f%% (target 48 +/- 2), synthesized cells %.0f um2, macros %.0f um2,\
       free core %.0f um2" $start $synth_area $macro_area $free]
   puts [format "      %-22s placed %.1f%%, %d cells, %.0f um2" "" $placed $cells $cell_area]
+
+  # Instances as the specification counts them: standard cells without taps,
+  # fill and decap, plus the macros
+  puts [format "      %-22s instances %d (%d cells and %d macros), planned about 50,000" \
+          "" [expr {$cells + $macros}] $cells $macros]
   result slvt_share [expr {$slvt <= 0.32 * $cells}] \
     [format "%d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
