@@ -354,9 +354,9 @@ order of the transfers.
 --------------------
 
 The instruction register is four bits long. Capture-IR loads 0001, and
-Test-Logic-Reset selects IDCODE and clears the MBIST register, whether it is
-reached through ``trst_n`` or through TMS, because IEEE 1149.1 requires the
-test logic to be inactive there. The block has no boundary-scan register.
+Test-Logic-Reset selects IDCODE and clears the select bit of the MBIST
+register, whether it is reached through ``trst_n`` or through TMS, because
+IEEE 1149.1 requires the test logic to be inactive there. The block has no boundary-scan register.
 
 ===========  ======  ======  ===================================================
 Instruction  Code    Length  Data register
@@ -390,7 +390,8 @@ select and start can be written in one scan. The start follows the select by one
 clock and takes about 700 core cycles. The fail bits follow the order
 u_byteq0 banks 0 to 2, u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and
 u_uopq1 banks 0 to 3, from bit 3 up. done and fail keep their values until
-the next run starts or a reset clears them.
+the next run starts or ``rst_n`` or ``trst_n`` clears them. A
+Test-Logic-Reset reached through TMS leaves them unchanged.
 
 While select is 1 the macros are connected to the BIST engine and the
 traffic ports are idle: ``fetch_ready``, ``dec_valid`` and ``ren_valid`` are

@@ -1398,6 +1398,16 @@ module uoq_tb;
     mbist_clear(captured);
     expect_progress(500, 30);
 
+    // done kept with the select clear, then cleared by trst_n alone
+    mbist_scan(0, 0, captured);
+    if (captured[2:0] != 3'b100 || captured[16:3] != 0)
+      bench_fail($sformatf("MBIST register %b with the select clear after a run, expected done kept", captured));
+    tap.pulse_reset(2);
+    load_ir(IR_MBIST);
+    mbist_scan(0, 0, captured);
+    if (captured != 0)
+      bench_fail($sformatf("MBIST register %b after trst_n, expected done and fail clear", captured));
+
     // a second run stopped by rst_n alone
     mbist_set();
     mbist_scan(1, 1, captured);
