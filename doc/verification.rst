@@ -99,6 +99,35 @@ netlists, coverage, mutants, equivalence, crossings, timing, layout and the
 decks. CI runs the lock, design, bench, coverage and mutants checks on every
 landing. The state of each check is in the README and in signoff/pending.
 
+2.1 Surviving mutants
+---------------------
+
+The mutants check passes its bars with 27 of 30 and 17 of 20 mutants
+caught (a signoff run on the bench of commit 314f069). Six survivors remain. Each was
+worked through against the specification, and none changes what the
+specification defines at the ports, as the table gives.
+
+=======================================  ===========================================
+Mutant                                   Why the bench cannot see it
+=======================================  ===========================================
+BIST address counter enabled while idle  Only the macro address pins move while the
+                                         read and write enables are off, and a start
+                                         resets the address.
+APB copy of rst_n, first stage never     The APB side sees the end of the core reset
+reset                                    one pclk edge sooner; both outcomes are
+                                         allowed within four pclk cycles (5.4).
+APB acknowledge synchronizer inverted    The toggle is inverted wherever it is read
+                                         and compared only with its own copy.
+APB write data reloaded every pclk edge  The master holds the write data through the
+                                         access phase, far longer than the core
+                                         takes to use it.
+Aligner row-slot flag forced             The substituted flag comes from a read port
+                                         that always holds the staged row, outside
+                                         BIST, whose data a flush discards.
+APB pready on a core reset one pclk      The access still ends with pslverr, within
+cycle later                              the bound of eight pclk cycles.
+=======================================  ===========================================
+
 3 Project checks
 ================
 
