@@ -100,6 +100,22 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.hash $(STAMPS)/floorplan.don
 $(eval $(call stage,place,$(COMMON) flow/place.mk,global_place,\
   $(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
+# Clock tree, routing and the final database, read through backend.mk
+BACKEND := DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
+
+$(eval $(call stage,cts,$(COMMON) flow/backend.mk flow/cts.mk flow/cts_prepare.tcl \
+  flow/cts_repair.tcl flow/parasitics.tcl flow/timing.tcl,place,\
+  $(RESULTS)/4_cts.odb,$(BACKEND) do-4_1_cts do-4_cts))
+
+$(eval $(call stage,grt,flow/route.mk flow/grt_report.tcl,cts,\
+  $(RESULTS)/5_1_grt.odb,$(BACKEND) do-5_1_grt))
+
+$(eval $(call stage,route,flow/route.mk,grt,\
+  $(RESULTS)/5_route.odb,$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+$(eval $(call stage,final,flow/route.mk flow/final_layers.tcl,route,\
+  $(RESULTS)/6_final.gds,$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
 # ============================================================================
 # Views
 # ============================================================================

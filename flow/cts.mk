@@ -9,7 +9,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # The macro clock pins leave the tree builder before it runs and join the
 # register tree after it, so each macro is clocked with its own registers
-export PRE_CTS_TCL  = $(UOQ_ROOT)/flow/cts_macros.tcl
+export PRE_CTS_TCL  = $(UOQ_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(UOQ_ROOT)/flow/cts_repair.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree.

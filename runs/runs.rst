@@ -14,6 +14,8 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Are
 =====  =======  ==========  ==========  ========  ========  ========  =====  =========
 01     5c3fb05  placement   12          +119      0         -7.7      --     5,667
 02     e6914be  placement   16          +110      0         -8.1      --     6,081
+03     aa97f85  global      16          +10.6     0         +10.0     0      6,597
+                route
 =====  =======  ==========  ==========  ========  ========  ========  =====  =========
 
-No run has been routed yet, so there is no DRC count.
+No run has finished detailed routing yet, so there is no DRC count.

@@ -1,0 +1,139 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the routed block
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] timing.tcl]
+
+set source_dir $::env(UOQ_ECO_SOURCE)
+read_db  $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics at both corners
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so one SPEF serves both corners
+set spef $::env(RESULTS_DIR)/eco_routed.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corner_slack "routed, before the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each net's pins and their places, to find the nets that the repair touches
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set before [net_pins $block]
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed [expr {[llength [$block getInsts]] - [llength $locked]}]
+
+# The router keeps the wires of every net it is not told about, so each net
+# whose pins changed or moved loses its wires
+set after [net_pins $block]
+set rerouted 0
+dict for {name items} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental
+utl::info FLW 980 "ECO: $changed cells added, resized or fixed in place, $rerouted nets to route"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+
+# On a routed block the router can stop at a pin that it finds no access to
+# (DRT-1231), on a net that the ECO never touched. Those nets lose their
+# wires too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set stuck {}
+  foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stuck [$iterm getNet]
+    }
+  }
+  if {$attempt > 3 || $stuck eq {}} {
+    error "ECO detailed routing failed: $message"
+  }
+  foreach net [lsort -unique $stuck] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 981 "Rerouting [llength [lsort -unique $stuck]] nets without pin access"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Result, finished by the final report of this flow variant
+# ----------------------------------------------------------------------------
+
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
