@@ -15,9 +15,11 @@ The picture shows the placed block at HEAD_DEPTH 16 (runs/run-02.rst): byte-queu
 in the north band, micro-op bank pairs below them, the keep-out at the
 south-east corner and the seven supply bumps.
 
-**The block is not signed off.** It has been placed but not yet routed, so
-the layout, timing, power and deck checks have not run. signoff/pending lists
-every open item.
+**The block is not signed off.** It has been taken through the clock tree
+and global routing (runs/run-03.rst); detailed routing has not finished, so
+the sign-off timing, power, drop and deck checks have not run. The figures
+below from the layout are the flow's own timing, not sign-off's.
+signoff/pending lists every open item.
 
 ## Targets
 
@@ -26,19 +28,21 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | placed: +110 ps, ideal clocks | runs/run-02.rst |
-| Hold at SS and FF | no negative slack | placed: -8.1 ps at FF before the clock tree | runs/run-02.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | global route: +10.6 ps (flow timing) | runs/run-03.rst |
+| Hold at SS and FF | no negative slack | global route: +22.7 ps at SS, +10.0 ps at FF (flow timing) | runs/run-03.rst |
 | Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | not run (no routed block) | |
-| SLVT share | at most 32% of instances | 14.7% after placement | runs/run-02.rst |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-02.rst |
+| SLVT share | at most 32% of instances | 13.9% | runs/run-03.rst |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-03.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 43,796 placed (HEAD_DEPTH 16) | runs/run-02.rst |
+| Instances | about 50,000 | 47,754 after global routing (HEAD_DEPTH 16) | runs/run-03.rst |
 
-The bench figures are from the bench on the RTL at commit e6914be.
+The bench figures are from the bench on the RTL at commit 314f069, where
+coverage is 100% of lines and branches and the mutants check catches 27 of
+30 and 17 of 20.
 
 ## Layout
 
@@ -76,7 +80,11 @@ database and the floorplan check on a bad input. Other targets:
 | Target | Does |
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
-| make check-floorplan | floorplan and scan targets on the placed database |
+| make final | clock tree, routing, fill, final report and GDS |
+| make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the layout picture in runs/ |
+
+CI (`make -j2 ci`) took 19 min 40 s in a fresh clone with an empty HOME and
+three cores for each half.
