@@ -150,3 +150,24 @@ targets                  floorplan            cell and a wire over the keep-out
 The floorplan check covers utilization, the SLVT share, the keep-out, the
 bumps, pin sides and order, macro orientation, routing layers, and the scan
 chains and their balance.
+
+The table gives the results on the placed netlist at HEAD_DEPTH 16 (commit
+aa97f85, ``make sim``).
+
+=================  ===========================================================
+Check              Result
+=================  ===========================================================
+sim_scan           PASS: 8 chains, 699 flops in the longest, 128 bits through
+                   each
+sim_tap            PASS: IDCODE 0x15551001 after ``trst_n`` and a TMS reset,
+                   BYPASS and 13 unused codes one bit, Capture-IR 0001
+sim_bist           PASS: March C- on 14 macros, fail flags 0x0000
+sim_start          PASS on the RTL and on the netlist
+=================  ===========================================================
+
+On an earlier netlist (HEAD_DEPTH 12) the four-state start-up failed: one
+read-pointer flop of a micro-op queue stayed unknown through reset, because
+synthesis had merged its synchronous reset into logic that also reads the
+flop's own output. That is a pessimism of four-state simulation, since
+forcing the flop to 0 or to 1 gave 0 at its input both times, but it can
+return with any new synthesis, and the check will then fail again.
