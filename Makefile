@@ -204,6 +204,20 @@ ci-early: ci-place
 
 include tests/sim.mk
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole block from a clean checkout to GDS, the sign-off command and the
+# project's own checks on the final database and netlist. It takes hours.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: final
+	$(SIGNOFF) run signoff/uoq.toml -j $(SIGNOFF_CORES) --out build/signoff/uoq
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory sim SIM_DATABASE=$(RESULTS)/6_final.odb
+
 .PHONY: clean
 clean:
 	rm -rf $(WORK)
