@@ -107,7 +107,7 @@ $(eval $(call stage,cts,$(COMMON) flow/backend.mk flow/cts.mk flow/cts_prepare.t
   flow/cts_repair.tcl flow/parasitics.tcl flow/timing.tcl,place,\
   $(RESULTS)/4_cts.odb,$(BACKEND) do-4_1_cts do-4_cts))
 
-$(eval $(call stage,grt,flow/route.mk flow/grt_report.tcl,cts,\
+$(eval $(call stage,grt,flow/route.mk flow/grt_layers.tcl flow/grt_report.tcl,cts,\
   $(RESULTS)/5_1_grt.odb,$(BACKEND) do-5_1_grt))
 
 $(eval $(call stage,route,flow/route.mk,grt,\
@@ -115,6 +115,18 @@ $(eval $(call stage,route,flow/route.mk,grt,\
 
 $(eval $(call stage,final,flow/route.mk flow/final_layers.tcl,route,\
   $(RESULTS)/6_final.gds,$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+# The ECO runs on the routed block as a flow variant of its own. eco.tcl
+# writes the variant's 6_1_fill.odb, and the final report and the GDS stream
+# finish it as they finish the base variant.
+ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
+
+$(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
+	$(ORFS) $(BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS)
+	$(ORFS) $(BACKEND) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
 
 # ============================================================================
 # Views
@@ -145,6 +157,27 @@ picture: place
 	  $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -rd def=$(WORK)/picture/uoq_place.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd bumps=$(BUMPS) -rd png=runs/uoq_placed.png -r flow/picture.py
+
+# Hand-off views of the final block. The timing models and parasitics take
+# one session a corner. The IR report comes from the last sign-off run.
+VIEWS     := build/views
+VIEWS_SDC := constraints/uoq_func.sdc
+IR_REPORT := build/signoff/uoq/ir
+
+.PHONY: views
+views: eco
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) $(BACKEND) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner UOQ_VIEWS=$(abspath $(VIEWS)) \
+	    UOQ_VIEWS_SOURCE=$(abspath $(ECO_RESULTS)) UOQ_VIEWS_SDC=$(abspath $(VIEWS_SDC)); \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/uoq.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/uoq.v
+	cp constraints/*.sdc $(BUMPS) $(VIEWS)/
+	@if [ -d $(IR_REPORT) ]; then cp -r $(IR_REPORT) $(VIEWS)/; \
+	  else echo "No IR report in $(IR_REPORT) yet: 'make signoff' writes it"; fi
+	@ls -l $(VIEWS)
 
 # ============================================================================
 # Checks
@@ -208,15 +241,21 @@ include tests/sim.mk
 # Sign-off
 # ============================================================================
 
-# The whole block from a clean checkout to GDS, the sign-off command and the
-# project's own checks on the final database and netlist. It takes hours.
+# The whole block from a clean checkout to GDS, ECO included, the sign-off
+# command, the hand-off views and the project's own checks on the final
+# database and netlist. It takes hours. Every check runs even when one
+# before it fails, and the target fails if any of them did.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: final
-	$(SIGNOFF) run signoff/uoq.toml -j $(SIGNOFF_CORES) --out build/signoff/uoq
-	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory sim SIM_DATABASE=$(RESULTS)/6_final.odb
+signoff: eco
+	@failed=""; \
+	$(SIGNOFF) run signoff/uoq.toml -j $(SIGNOFF_CORES) --out build/signoff/uoq || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory sim SIM_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed sim"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 .PHONY: clean
 clean:

@@ -7,6 +7,7 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+export PRE_GLOBAL_ROUTE_TCL  = $(UOQ_ROOT)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UOQ_ROOT)/flow/grt_report.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the final report's

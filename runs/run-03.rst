@@ -44,10 +44,43 @@ global routing:
 checks, with 47,754 instances (47,740 cells and 14 macros), SLVT at 13.9%
 and a placed utilization of 52.9%.
 
-3 Open
+3 Detailed route and the next attempt
+=====================================
+
+The detailed router's first pass on this database ended with 22,676
+markers, most of them on M2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22676.
+   (first pass of the HEAD_DEPTH 12 database, same settings)
+   Viol/Layer      M1     M2     M3     M4
+   eolKeepOut       0   7635    844    554
+   Recheck         14   3272   2090    444
+   Short            0   1832    473    308
+   EOL              0   1524    247    114
+   Metal Spacing   54    516   1151    421
+
+At about 40 minutes a pass on 6 threads it would not have converged within
+the session, so the run was stopped after the first pass. Global routing had
+filled M2 to 45% with the platform's flat layer adjustment of 0.25, while M5
+and M7 stayed under 12%. flow/grt_layers.tcl now lowers the M2 and M3
+capacity (0.6 and 0.45) and leaves 0.2 above. Global routing of the same
+clock-tree database with it (run 04) moved 40% of the M2 demand up:
+
+::
+
+   Layer   Demand before   Demand after
+   M2        183,346         109,568
+   M3        201,751         173,511
+   M4        154,658         200,688
+   M5         49,144          82,593
+   M6        104,745         130,040
+   M7          2,188           6,641
+
+Overflow stayed at 0, with 507,131 um of wire against 498,299 um.
+
+4 Open
 ======
 
-Detailed routing was started from this database and had not finished when
-this record was written: 60% into its first pass it held 9,873 markers,
-which the later passes must remove. No extraction, sign-off timing, power,
-drop or deck check has run.
+No extraction, sign-off timing, power, drop or deck check has run.
