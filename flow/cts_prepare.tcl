@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 # Scan port buffers
 # ----------------------------------------------------------------------------
 
-# The scan ports are joined to their chains after the floorplan's port
-# buffering, so each still meets a flop directly. A buffer at every such
-# port keeps the pin's load and drive out of the chain's timing and gives
-# hold repair a net of its own to work on.
+# The scan ports are joined to their chains after the port buffering, so
+# each still meets a flop directly. They get a buffer like every other port,
+# because hold repair cannot delay a path on the port's own net and stalled
+# on the scan inputs without one.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set buffered 0
 foreach bterm [$block getBTerms] {

@@ -142,9 +142,10 @@ foreach corner {slow fast} {
 
 repair_timing_helper -setup
 
-# Every input port starts its hold window at the mean clock arrival, so
-# about 1,200 port paths need 20 to 50 ps each. The HB delay cells, which
-# the platform bars with every *xp* cell, do that with half the buffers.
+# Input ports launch at the mean clock arrival, so most of the 2,700 hold
+# misses after the tree are port and scan paths into registers clocked after
+# the mean. The HB delay cells, which the platform bars with every *xp*
+# cell, are freed for this repair alone.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
