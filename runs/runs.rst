@@ -16,6 +16,9 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Are
 02     e6914be  placement   16          +110      0         -8.1      --     6,081
 03     aa97f85  global      16          +10.6     0         +10.0     0      6,597
                 route
+04     3c10f11  global      16          +33.7     0         +9.9      0      6,603
+                route
 =====  =======  ==========  ==========  ========  ========  ========  =====  =========
 
-No run has finished detailed routing yet, so there is no DRC count.
+No run has finished detailed routing yet, so there is no DRC count. Run
+03's first detailed pass left 22,676 markers (runs/run-03.rst).

@@ -16,8 +16,8 @@ in the north band, micro-op bank pairs below them, the keep-out at the
 south-east corner and the seven supply bumps.
 
 **The block is not signed off.** It has been taken through the clock tree
-and global routing (runs/run-03.rst); detailed routing has not finished, so
-the sign-off timing, power, drop and deck checks have not run. The figures
+and global routing (runs/run-03.rst, run-04.rst); no detailed route has
+finished, so the sign-off timing, power, drop and deck checks have not run. The figures
 below from the layout are the flow's own timing, not sign-off's.
 signoff/pending lists every open item.
 
@@ -28,17 +28,17 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | global route: +10.6 ps (flow timing) | runs/run-03.rst |
-| Hold at SS and FF | no negative slack | global route: +22.7 ps at SS, +10.0 ps at FF (flow timing) | runs/run-03.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | global route: +33.7 ps (flow timing) | runs/run-04.rst |
+| Hold at SS and FF | no negative slack | global route: +24.6 ps at SS, +9.9 ps at FF (flow timing) | runs/run-04.rst |
 | Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | not run (no routed block) | |
-| SLVT share | at most 32% of instances | 13.9% | runs/run-03.rst |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-03.rst |
+| SLVT share | at most 32% of instances | 13.9% | runs/run-04.rst |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-04.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 47,754 after global routing (HEAD_DEPTH 16) | runs/run-03.rst |
+| Instances | about 50,000 | 47,837 after global routing (HEAD_DEPTH 16) | runs/run-04.rst |
 
 The bench figures are from the bench on the RTL at commit 314f069, where
 coverage is 100% of lines and branches and the mutants check catches 27 of
