@@ -81,6 +81,8 @@ database and the floorplan check on a bad input. Other targets:
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
 | make final | clock tree, routing, fill, final report and GDS |
+| make eco, make views | ECO on the routed block, hand-off views (written, not yet run) |
+| make signoff | everything to GDS, then the sign-off command and the project's checks (not yet run) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
