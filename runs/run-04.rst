@@ -26,5 +26,9 @@ instances (47,823 cells and 14 macros) and SLVT at 13.9%.
 ======
 
 Detailed routing started at 09:44 on 6 threads and had not finished when
-the session ended, so its marker count is not known. No extraction,
+the session ended. Halfway through its first pass it held 2,990 markers,
+against 4,625 at the same point of run 03's first pass, which ended with
+22,676. The final count is not known. For comparison, the HEAD_DEPTH 12
+database with the old adjustment fell from 22,305 markers after the first
+pass to 4,047 after the second. No extraction,
 sign-off timing, power, drop or deck check has run.
