@@ -18,13 +18,10 @@ set block [ord::get_db_block]
 # Extracted parasitics at both corners
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so one SPEF serves both corners
-set spef $::env(RESULTS_DIR)/eco_routed.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The final report's SPEF serves both corners, since the kit has one set of
+# extraction rules, and the routed database is read as the router left it
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $source_dir/6_final.spef
 }
 report_corner_slack "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -65,10 +62,12 @@ repair_timing_helper -hold
 
 # Only new and resized cells may move
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -77,7 +76,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set changed [expr {[llength [$block getInsts]] - [llength $locked]}]
 
 # The router keeps the wires of every net it is not told about, so each net
 # whose pins changed or moved loses its wires
@@ -93,7 +91,7 @@ dict for {name items} $after {
   }
 }
 global_route -end_incremental
-utl::info FLW 980 "ECO: $changed cells added, resized or fixed in place, $rerouted nets to route"
+utl::info FLW 980 "ECO: $changed cells added or resized, $rerouted nets to route"
 
 # ----------------------------------------------------------------------------
 # Detailed routing

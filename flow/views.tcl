@@ -15,10 +15,10 @@ read_db $::env(UOQ_VIEWS_SOURCE)/6_final.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so the final report's SPEF is
+# the view of each corner
 set spef $views/uoq_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+file copy -force $::env(UOQ_VIEWS_SOURCE)/6_final.spef $spef
 read_spef $spef
 
 # ----------------------------------------------------------------------------

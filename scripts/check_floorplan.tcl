@@ -33,10 +33,15 @@ proc box_um {box} {
 }
 
 # Centre lines of a routed wire, {layer x0 y0 x1 y1} in database units, with
-# each via as a point on its upper layer
+# each via as a point on its upper layer. One decoder serves every wire,
+# because a new one for each wire, deleted after use, crashed the session
+# on a routed block with a double free.
 proc wire_segments {wire} {
+  if {![info exists ::wire_decoder]} {
+    set ::wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::wire_decoder
   set segments {}
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer ""
   set last  ""
@@ -60,7 +65,6 @@ proc wire_segments {wire} {
       set layer [[$decoder getLayer] getName]
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return $segments
 }
 

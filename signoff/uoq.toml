@@ -5,10 +5,15 @@
 include = "signoff/uoq.limits.toml"
 design  = "design.json"
 
+# The hand-off layout is the ECO variant of the flow (make eco); the routed
+# block before the ECO is judged with -D variant=base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/uoq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/uoq/base/6_final.odb"
-gds   = "build/flow/results/asap7/uoq/base/6_final.gds"
+odb   = "build/flow/results/asap7/uoq/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/uoq/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
