@@ -11,7 +11,10 @@ module uoq_tb;
   // Design ports
   // ==========================================================================
 
-  logic         clk;
+  // The clocks start low by declaration, before any process runs, so that a
+  // simulator that starts every variable at a random value sees no falling
+  // edge at time 0 and runs no cycle check before the bench has set up
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         fetch_valid;
   logic         fetch_thread;
@@ -42,7 +45,7 @@ module uoq_tb;
   logic [2:0]   ren_credit;
   logic         redir_valid;
   logic         redir_thread;
-  logic         pclk;
+  logic         pclk = 1'b0;
   logic         presetn;
   logic         apb_psel;
   logic         apb_penable;
@@ -52,7 +55,7 @@ module uoq_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic         tck;
+  logic         tck = 1'b0;
   logic         trst_n;
   logic         tap_tms;
   logic         tap_tdi;
