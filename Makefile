@@ -248,7 +248,7 @@ include tests/sim.mk
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: eco
+signoff: eco check-bumps
 	@failed=""; \
 	$(SIGNOFF) run signoff/uoq.toml -j $(SIGNOFF_CORES) --out build/signoff/uoq || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \

@@ -171,3 +171,13 @@ reason = "no register field reaches above bit 24, so these read data bits are al
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock to another"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The bump view is generated from the die and keep-out by flow/bumps.tcl;
+# make check-bumps writes a fresh copy beside the flow's results
+[[rebuilt]]
+committed = "views/uoq_bumps.txt"
+built     = "build/flow/uoq_bumps.txt"
