@@ -54,7 +54,10 @@ Run                         Covers
 test=workload               Both threads streaming, rename held until both queues
                             are full, then 200 cycles counted; power window
 test=single                 One thread with 4-byte instructions, then the other
-test=latency                Single beats and micro-ops with empty queues
+test=latency                Single beats and micro-ops with empty queues, and a
+                            beat holding one instruction at every offset and
+                            length that ends in the beat, on both threads, each
+                            window due by c + 7
 test=core_reset             ``rst_n`` alone in mid-traffic with windows in the
                             decoders, APB accesses during and after it (R2, R3,
                             S4)
@@ -103,7 +106,7 @@ landing. The state of each check is in the README and in signoff/pending.
 ---------------------
 
 The mutants check passes its bars with 27 of 30 and 17 of 20 mutants
-caught (a signoff run on the bench of commit 314f069). Six survivors remain. Each was
+caught (signoff run --only mutants on the bench of this commit). Six survivors remain. Each was
 worked through against the specification, and none changes what the
 specification defines at the ports, as the table gives.
 
@@ -127,6 +130,14 @@ Aligner row-slot flag forced             The substituted flag comes from a read 
 APB pready on a core reset one pclk      The access still ends with pslverr, within
 cycle later                              the bound of eight pclk cycles.
 =======================================  ===========================================
+
+A seventh mutant survived once the bench's clocks started low by declaration,
+which shifted its random traffic by one cycle: the aligner's search for an
+end mark from byte 12 forced to 0, so that an instruction starting at byte 12
+and ending in its beat was held for the next beat. Steady traffic hid it,
+because the next beat always came. test=latency now sends a beat holding one
+instruction at every offset and length, with nothing after it, and fails that
+mutant at the c + 7 bound.
 
 3 Project checks
 ================

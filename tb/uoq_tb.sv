@@ -845,38 +845,102 @@ module uoq_tb;
   // Fixed latency with empty queues
   // --------------------------------------------------------------------------
 
-  task automatic run_latency();
+  localparam int LATENCY_LIMIT = 7;
+
+  // Follows the probe beat from its acceptance in cycle c to its first
+  // window, due by c + LATENCY_LIMIT, and on to that window's slot
+  task automatic measure_probe(input string what, output int to_window, output int to_slot);
     longint start;
-    int     byte_to_window;
-    int     uop_to_slot;
+
+    probe_accept = -1;
+    probe_window = -1;
+    probe_uop    = -1;
+    probe_slot   = -1;
+    probe_on     = 1;
+    start = cycle;
+    while (probe_accept < 0)
+      wait_limit(start, 100, $sformatf("%s accepted", what));
+
+    while (probe_window < 0) begin
+      if (cycle - probe_accept >= LATENCY_LIMIT) begin
+        bench_fail($sformatf("%s, accepted in cycle %0d: no window by cycle c + %0d", what, probe_accept,
+                             LATENCY_LIMIT));
+        return;
+      end
+      @(stepped);
+    end
+
+    start = cycle;
+    while (probe_slot < 0)
+      wait_limit(start, 200, $sformatf("slot of the %s", what));
+    probe_on  = 0;
+    to_window = int'(probe_window - probe_accept);
+    to_slot   = int'(probe_slot - probe_uop);
+  endtask
+
+  task automatic run_latency();
+    int    byte_to_window;
+    int    uop_to_slot;
+    int    to_window;
+    int    to_slot;
+    int    samples;
+    int    shortest;
+    int    longest;
+    string what;
 
     byte_to_window = 0;
     uop_to_slot    = 0;
     rename.policy  = CREDITS_FAST;
+
+    // streams of four-byte instructions, decoder round trip 1 to 6
     for (int sample = 0; sample < 6; sample++) begin
       probe_thread = sample % 2;
       decoder_latency(1 + sample, 1 + sample);
       wait_cycles(30);
-      probe_accept = -1;
-      probe_window = -1;
-      probe_uop    = -1;
-      probe_slot   = -1;
-      probe_on     = 1;
       stream(probe_thread, 4, 4, 0, 0, 0, 0);
       resume_stream(probe_thread);
       fetch.threads[probe_thread].finishing = 1;
-      start = cycle;
-      while (probe_slot < 0)
-        wait_limit(start, 200, "window and slot of the probe beat");
-      probe_on = 0;
+      measure_probe($sformatf("sample %0d probe beat of thread %0d", sample, probe_thread), to_window, to_slot);
       quiesce(probe_thread);
       $display("sample %0d thread %0d: beat to window %0d cycles, micro-op to slot %0d cycles", sample,
-               probe_thread, probe_window - probe_accept, probe_slot - probe_uop);
-      if (probe_window - probe_accept > byte_to_window)
-        byte_to_window = int'(probe_window - probe_accept);
-      if (probe_slot - probe_uop > uop_to_slot)
-        uop_to_slot = int'(probe_slot - probe_uop);
+               probe_thread, to_window, to_slot);
+      if (to_window > byte_to_window)
+        byte_to_window = to_window;
+      if (to_slot > uop_to_slot)
+        uop_to_slot = to_slot;
     end
+
+    // One instruction alone in its beat, at every offset and length that
+    // ends in the beat. No beat of the thread follows until the window has
+    // left, so an instruction taken as running into the next beat is seen.
+    decoder_latency(1, 3);
+    samples  = 0;
+    shortest = LATENCY_LIMIT + 1;
+    longest  = 0;
+    for (int offset = 0; offset < 16; offset++)
+      for (int length = 1; offset + length <= 16; length++)
+        for (int thread = 0; thread < THREADS; thread++) begin
+          what = $sformatf("thread %0d beat with one instruction at byte %0d, %0d bytes long", thread, offset, length);
+          probe_thread = thread;
+          fetch.plan_single(thread, offset, length);
+          measure_probe(what, to_window, to_slot);
+
+          // a full beat after the window leaves nothing of the thread behind
+          resume_stream(thread);
+          quiesce(thread);
+
+          samples++;
+          if (to_window < shortest)
+            shortest = to_window;
+          if (to_window > longest)
+            longest = to_window;
+          if (to_window > byte_to_window)
+            byte_to_window = to_window;
+          if (to_slot > uop_to_slot)
+            uop_to_slot = to_slot;
+        end
+    $display("%0d beats with one instruction: beat to window %0d to %0d cycles", samples, shortest, longest);
+
     $display("FIGURE byte_to_window_cycles %0d", byte_to_window);
     $display("FIGURE uop_to_slot_cycles %0d", uop_to_slot);
   endtask

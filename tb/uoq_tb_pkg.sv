@@ -71,6 +71,7 @@ package uoq_tb_pkg;
     bit       has_beat;
     uoq_beat  beat;
     uoq_beat  stale[$];
+    uoq_beat  planned[$];
     int       inject_old;
 
     function new();
@@ -209,6 +210,28 @@ package uoq_tb_pkg;
       return beat;
     endfunction
 
+    // A beat that holds one instruction. Stray marks go only on the skipped
+    // bytes before it, because an end mark after it could stand in for its own.
+    function void plan_single(int thread, int offset, int length);
+      uoq_beat beat;
+      beat.thread = 1'(thread);
+      beat.epoch  = 0;
+      beat.bytes  = {random.next(), random.next()};
+      beat.start  = 0;
+      beat.finish = 0;
+      beat.taken  = 0;
+      beat.tag    = 16'(random.next());
+      for (int j = 0; j < offset; j++)
+        if (random.chance(30)) begin
+          beat.finish[j] = 1;
+          beat.taken[j]  = random.chance(50);
+        end
+      beat.start[offset]               = 1;
+      beat.finish[offset + length - 1] = 1;
+      beat.taken[offset + length - 1]  = random.chance(50);
+      threads[thread].planned.push_back(beat);
+    endfunction
+
     // A beat of the old path that is still in flight after a redirect
     function uoq_beat make_old_beat(int thread, bit [1:0] epoch);
       uoq_beat beat;
@@ -227,7 +250,7 @@ package uoq_tb_pkg;
       ft = threads[thread];
       if (stall[thread])
         return 0;
-      if (ft.stale.size() > 0)
+      if (ft.stale.size() > 0 || ft.planned.size() > 0)
         return 1;
       return ft.enable && (ft.has_beat || !ft.finished);
     endfunction
@@ -265,6 +288,11 @@ package uoq_tb_pkg;
         port          = ft.stale[0];
         offered_stale = 1;
       end else begin
+        if (!ft.has_beat && ft.planned.size() > 0) begin
+          ft.beat       = ft.planned.pop_front();
+          ft.beat.epoch = ft.epoch;
+          ft.has_beat   = 1;
+        end
         if (!ft.has_beat) begin
           ft.beat     = make_beat(thread);
           ft.has_beat = 1;
@@ -291,6 +319,7 @@ package uoq_tb_pkg;
           keep_finished = threads[t].finished && !threads[t].has_beat;
           threads[t].epoch = 0;
           threads[t].stale.delete();
+          threads[t].planned.delete();
           threads[t].restart();
           threads[t].finished = keep_finished;
         end
