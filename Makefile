@@ -9,7 +9,9 @@ SHELL         := /bin/bash
 .SUFFIXES:
 
 FLOW_HOME  ?= /opt/orfs/flow
-NUM_CORES  ?= 4
+# The detailed router's result follows its thread count, so a rebuild
+# repeats a run only at the same count
+NUM_CORES  ?= 8
 
 WORK    := build/flow
 RESULTS := $(WORK)/results/asap7/uoq/base
