@@ -4,8 +4,8 @@
 
 # Writes the bump view named by UOQ_BUMPS from the die and keep-out in
 # flow/floorplan.mk, and prints the feed points for the sign-off
-# configuration: three points on the M9 strap of each pad's net under the
-# pad, which flow/pdn.tcl centres strap pairs on.
+# configuration: five points along each M9 strap of the pad's net that lies
+# wholly under the pad.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -45,9 +45,15 @@ foreach net {VDD VSS} {
     if {$bump_net ne $net} {
       continue
     }
-    set strap [expr {$net eq "VDD" ? $x - $::strap_offset : $x + $::strap_offset}]
-    foreach dy {-6.0 0.0 6.0} {
-      lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+    set first [expr {$net eq "VDD" ? $x - $::strap_offset : $x + $::strap_offset}]
+    for {set k -4} {$k <= 4} {incr k} {
+      set strap [expr {$first + $k * $::strap_pitch}]
+      if {abs($strap - $x) + $::strap_width / 2.0 > $half} {
+        continue
+      }
+      foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
+        lappend points [format {["M9", %.4f, %.3f]} $strap [expr {$y + $dy}]]
+      }
     }
   }
   puts "sources.$net = \[[join $points {, }]\]"

@@ -56,11 +56,6 @@ remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
 
-# On the routed block sign-off found 75 pins over the 0.32 ns slew limit at
-# SS, up to 0.349 ns at the far loads of a BUFx24 driving 164 pins, where
-# this session found two. Repair aims 20% under the limits.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN)  20
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

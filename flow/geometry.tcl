@@ -43,12 +43,13 @@ set ::bump_pitch  50.0
 set ::bump_offset 25.0
 set ::bump_pad    16.0
 
-# An M8 and an M9 strap pair every half bump pitch, centred on the bump rows
-# and columns and midway between them, so every pad covers one strap of
-# each net
-set ::strap_width  1.6
-set ::strap_pitch  [expr {$::bump_pitch / 2.0}]
-set ::strap_offset 4.0
+# M8 and M9 carry no signals, so their straps are as wide as the deck allows
+# (2 um) and 1.125 um apart, VDD and VSS alternating. A pair every eighth of
+# the bump pitch keeps pairs centred on the bump rows and columns, so every
+# 16 um pad covers two whole straps of its net.
+set ::strap_width  2.0
+set ::strap_pitch  [expr {$::bump_pitch / 8.0}]
+set ::strap_offset [expr {$::strap_pitch / 4.0}]
 
 # ----------------------------------------------------------------------------
 # Macro columns

@@ -17,16 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M1 and M2 rails, M5 and M6 straps as the stock grid, M7 straps to reach
-# the top layers, and wide M8 and M9 straps under the bumps. The block's
-# supply pins are the M9 straps.
+# M1 and M2 rails, M5 straps as the stock grid, M6 and M7 straps at the
+# widest width in the layers' width table, and M8 and M9 straps under the
+# bumps. The block's supply pins are the M9 straps. With the stock M6 and
+# M7 and 1.6 um top straps every 25 um, VSS dropped 10.1% far east of its
+# nearest bump, because the bump at (175, 25) falls on the keep-out.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 2.0
 
 # Each M8 and M9 pair is centred on a bump row or column, VDD below or west
 # of the centre line and VSS above or east of it. An offset here is the

@@ -123,15 +123,33 @@ mode     = "func"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
-# Supply enters only at the package bumps (views/uoq_bumps.txt): three
-# points on the M9 straps under each 16 um pad, from 'make bumps'
-sources.VDD = [["M9", 21.0, 19.0], ["M9", 21.0, 25.0], ["M9", 21.0, 31.0],
-               ["M9", 121.0, 19.0], ["M9", 121.0, 25.0], ["M9", 121.0, 31.0],
-               ["M9", 71.0, 69.0], ["M9", 71.0, 75.0], ["M9", 71.0, 81.0],
-               ["M9", 171.0, 69.0], ["M9", 171.0, 75.0], ["M9", 171.0, 81.0]]
-sources.VSS = [["M9", 79.0, 19.0], ["M9", 79.0, 25.0], ["M9", 79.0, 31.0],
-               ["M9", 29.0, 69.0], ["M9", 29.0, 75.0], ["M9", 29.0, 81.0],
-               ["M9", 129.0, 69.0], ["M9", 129.0, 75.0], ["M9", 129.0, 81.0]]
+# Supply enters only at the package bumps (views/uoq_bumps.txt): five
+# points along each M9 strap of the pad's net that lies wholly under the
+# 16 um pad, printed by 'make bumps'
+sources.VDD = [["M9", 23.4375, 19.000], ["M9", 23.4375, 22.000], ["M9", 23.4375, 25.000],
+               ["M9", 23.4375, 28.000], ["M9", 23.4375, 31.000], ["M9", 29.6875, 19.000],
+               ["M9", 29.6875, 22.000], ["M9", 29.6875, 25.000], ["M9", 29.6875, 28.000],
+               ["M9", 29.6875, 31.000], ["M9", 123.4375, 19.000], ["M9", 123.4375, 22.000],
+               ["M9", 123.4375, 25.000], ["M9", 123.4375, 28.000], ["M9", 123.4375, 31.000],
+               ["M9", 129.6875, 19.000], ["M9", 129.6875, 22.000], ["M9", 129.6875, 25.000],
+               ["M9", 129.6875, 28.000], ["M9", 129.6875, 31.000], ["M9", 73.4375, 69.000],
+               ["M9", 73.4375, 72.000], ["M9", 73.4375, 75.000], ["M9", 73.4375, 78.000],
+               ["M9", 73.4375, 81.000], ["M9", 79.6875, 69.000], ["M9", 79.6875, 72.000],
+               ["M9", 79.6875, 75.000], ["M9", 79.6875, 78.000], ["M9", 79.6875, 81.000],
+               ["M9", 173.4375, 69.000], ["M9", 173.4375, 72.000], ["M9", 173.4375, 75.000],
+               ["M9", 173.4375, 78.000], ["M9", 173.4375, 81.000], ["M9", 179.6875, 69.000],
+               ["M9", 179.6875, 72.000], ["M9", 179.6875, 75.000], ["M9", 179.6875, 78.000],
+               ["M9", 179.6875, 81.000]]
+sources.VSS = [["M9", 70.3125, 19.000], ["M9", 70.3125, 22.000], ["M9", 70.3125, 25.000],
+               ["M9", 70.3125, 28.000], ["M9", 70.3125, 31.000], ["M9", 76.5625, 19.000],
+               ["M9", 76.5625, 22.000], ["M9", 76.5625, 25.000], ["M9", 76.5625, 28.000],
+               ["M9", 76.5625, 31.000], ["M9", 20.3125, 69.000], ["M9", 20.3125, 72.000],
+               ["M9", 20.3125, 75.000], ["M9", 20.3125, 78.000], ["M9", 20.3125, 81.000],
+               ["M9", 26.5625, 69.000], ["M9", 26.5625, 72.000], ["M9", 26.5625, 75.000],
+               ["M9", 26.5625, 78.000], ["M9", 26.5625, 81.000], ["M9", 120.3125, 69.000],
+               ["M9", 120.3125, 72.000], ["M9", 120.3125, 75.000], ["M9", 120.3125, 78.000],
+               ["M9", 120.3125, 81.000], ["M9", 126.5625, 69.000], ["M9", 126.5625, 72.000],
+               ["M9", 126.5625, 75.000], ["M9", 126.5625, 78.000], ["M9", 126.5625, 81.000]]
 
 # ============================================================================
 # Scan
