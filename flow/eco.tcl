@@ -47,6 +47,63 @@ proc net_pins {block} {
   return $pins
 }
 
+# Nets whose loads the extracted parasitics show over the slew limit, at
+# either corner, from the text of report_check_types
+proc slow_slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin_name]} {
+      set pin [get_pins $pin_name]
+      if {[sta::pin_direction $pin] eq "input"} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  if {[string match "*VIOLATED*" $report] && [dict size $nets] == 0} {
+    error "no slew violation could be read from the report:\n$report"
+  }
+  return [dict keys $nets]
+}
+
+# Each slow net's loads, in runs of at most 24 along the net's longer side,
+# get a buffer of their own at the run's centre
+proc split_slow_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net_name [slow_slew_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[sta::pin_direction $pin] ne "input"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      lappend loads [list $pin $x $y]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set runs [expr {([llength $loads] + 23) / 24}]
+    set size [expr {([llength $loads] + $runs - 1) / $runs}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set run [lrange $loads $first [expr {$first + $size - 1}]]
+      set dbu [expr {double([$block getDbUnitsPerMicron])}]
+      set x [expr {[::tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / [llength $run] / $dbu}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]] / [llength $run] / $dbu}]
+      insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [lmap load $run {lindex $load 0}] \
+        -buffer_name split_buffer_$count -net_name split_net_$count \
+        -location [list $x $y]
+      incr count
+    }
+    utl::info FLW 982 "Split the [llength $loads] loads of $net_name into $runs groups"
+  }
+  return $count
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -56,6 +113,10 @@ remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
 
+# repair_design judges slew on its own wire estimates, which put the far
+# loads of a BUFx24 with 163 loads under 0.26 ns where the extracted
+# parasitics, here and at sign-off, give 0.383 ns against 0.32 ns
+split_slow_nets BUFx12_ASAP7_75t_L
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
