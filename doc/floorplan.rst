@@ -86,7 +86,8 @@ West           ``apb_*``, ``pclk``, ``presetn``, ``tap_*``, ``tck``,
 ======================
 
 Signals route on M1 to M7 and the grid of flow/pdn.tcl uses the layers in
-this table. M7 straps join the M6 straps to the M8 straps above them.
+this table. M6 and M7 straps are 0.544 um wide, the widest in those layers'
+width table, and M8 and M9 straps 2 um, the widest the deck allows on them.
 
 =====  =========  ==========  =============================================
 Layer  Width      Pitch       Use
@@ -94,17 +95,23 @@ Layer  Width      Pitch       Use
 M1     0.018 um   row         Rails
 M2     0.018 um   row         Rails
 M5     0.12 um    5.4 um      Straps, joined to the macros' M4 supply pins
-M6     0.288 um   5.4 um      Straps
-M7     0.544 um   10.8 um     Straps
-M8     1.6 um     25 um       Straps, VDD and VSS 8 um apart
-M9     1.6 um     25 um       Straps, VDD and VSS 8 um apart, fed at the
-                              bumps
+M6     0.544 um   5.4 um      Straps
+M7     0.544 um   5.4 um      Straps
+M8     2.0 um     6.25 um     Straps, VDD and VSS alternating 1.125 um apart
+M9     2.0 um     6.25 um     Straps as on M8, fed at the bumps
 =====  =========  ==========  =============================================
 
-The M8 and M9 straps come in pairs centred on the bump rows and columns and
-midway between them, so every 16 um pad covers one strap of its net. The
-M6 to M7 vias have a cut pitch of 0.078 um and the M8 to M9 vias one of
+The M8 and M9 pairs are centred on the bump rows and columns, eight to a bump
+pitch, so every 16 um pad lies over two whole straps of its own net. The M6
+to M7 vias have a cut pitch of 0.078 um and the M8 to M9 vias one of
 0.114 um to keep the via spacing rules.
+
+The grid is sized by the static drop of the VSS rail. The VSS bump that
+would serve the east side falls on the keep-out, so the east edge north of
+the keep-out draws its VSS current from the bump at (125, 75) um, 78 um
+away. With 1.6 um top straps every 25 um and 0.288 um M6 straps that corner
+dropped 10.1% (runs/run-05.rst), and on the grid of the table it is the
+worst point of the block.
 
 The bumps form a 50 um checkerboard from (25, 25) um with VDD at the
 lower-left. The VSS bump at (175, 25) falls on the keep-out, which leaves
@@ -122,5 +129,5 @@ VSS    125           75
 VDD    175           75
 =====  ============  ============
 
-Sign-off feeds each rail at three points on the M9 strap under each of its
-pads (signoff/uoq.toml).
+Sign-off feeds each rail at five points along each M9 strap of its net that
+lies wholly under one of its pads (signoff/uoq.toml, from ``make bumps``).
