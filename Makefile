@@ -163,10 +163,11 @@ picture: place
 	  -rd bumps=$(BUMPS) -rd png=$(PICTURE) -r flow/picture.py
 
 # Hand-off views of the final block. The timing models and parasitics take
-# one session a corner. The IR report comes from the last sign-off run.
+# one session a corner. The drop report scales the last sign-off run's
+# drop to 1.25 times peak load.
 VIEWS     := build/views
 VIEWS_SDC := constraints/uoq_func.sdc
-IR_REPORT := build/signoff/uoq/ir
+IR_REPORT := build/signoff/uoq
 
 .PHONY: views
 views: eco
@@ -179,8 +180,8 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/uoq.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/uoq.v
 	cp constraints/*.sdc $(BUMPS) $(VIEWS)/
-	@if [ -d $(IR_REPORT) ]; then cp -r $(IR_REPORT) $(VIEWS)/; \
-	  else echo "No IR report in $(IR_REPORT) yet: 'make signoff' writes it"; fi
+	python3 scripts/ir_report.py $(IR_REPORT)/report.json $(VIEWS)/ir_drop.rpt
+	cp -r $(IR_REPORT)/ir $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # ============================================================================
