@@ -18,7 +18,12 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Are
                 route
 04     3c10f11  global      16          +33.7     0         +9.9      0      6,603
                 route
+05     a84187b  routed,     16          +18.9     0         +0.96     0      6,646
+                sign-off
 =====  =======  ==========  ==========  ========  ========  ========  =====  =========
 
-No run has finished detailed routing yet, so there is no DRC count. Run
-03's first detailed pass left 22,676 markers (runs/run-03.rst).
+Run 05's figures are sign-off's on the routed block (setup at SS, hold at
+FF, both in the functional mode), and its area is sign-off's placed cell
+area. Its detailed route ended with no marker; its static drop (VSS 10.1%)
+and two slow nets led to the grid and ECO changes of commits de7f2ca and
+aefd087 (runs/run-05.rst).
