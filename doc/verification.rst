@@ -156,6 +156,9 @@ BIST through the TAP     make sim-bist        a macro model with a stuck bit
 Four-state start-up      make sim-start       ``fetch_pick`` without its reset
 Floorplan and scan       make check-          a macro turned, a pin moved, a
 targets                  floorplan            cell and a wire over the keep-out
+Drop at 1.25 x peak      make views           run 05's sign-off report (VSS
+load                     (scripts/ir_         12.7% at 1.25 x)
+                         report.py)
 =======================  ===================  ==================================
 
 The floorplan check covers utilization, the SLVT share, the keep-out, the
