@@ -79,9 +79,9 @@ dict for {inst_name pins} $pins_by_macro {
   # edge, about 30 ps slower than a register leaf, so it hangs one level
   # above that leaf to arrive with its registers
   set branch [[$nearest findITerm A] getNet]
-  set parent [[$branch getFirstOutput] getInst]
-  if {[string match BUF* [[$parent getMaster] getName]]} {
-    set branch [[$parent findITerm A] getNet]
+  set driver [$branch getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set branch [[[$driver getInst] findITerm A] getNet]
   }
 
   # The buffer goes in the channel just outside the macro's pin edge
