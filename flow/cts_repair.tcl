@@ -2,6 +2,14 @@
 # cts_repair.tcl : macro clocks, port budgets and repair after the tree
 # ============================================================================
 
+# The flow sources this hook inside a procedure, where it stopped with
+# 'invalid command name NULL' on one placement, so it runs again at global
+# level
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
+
 source [file join [file dirname [info script]] timing.tcl]
 
 set block [ord::get_db_block]
@@ -26,7 +34,11 @@ proc tree_leaves {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
+        # The tree's dummy loads are buffers with no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       } elseif {[regexp {^(SDF|DFF)} $master]} {
         set leaf 1
       }
