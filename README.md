@@ -15,11 +15,12 @@ The picture shows the placed block at HEAD_DEPTH 16 (runs/run-02.rst): byte-queu
 in the north band, micro-op bank pairs below them, the keep-out at the
 south-east corner and the seven supply bumps.
 
-**The block is not signed off.** It has been taken through the clock tree
-and global routing (runs/run-03.rst, run-04.rst); no detailed route has
-finished, so the sign-off timing, power, drop and deck checks have not run. The figures
-below from the layout are the flow's own timing, not sign-off's.
-signoff/pending lists every open item.
+**The block is not signed off.** Run 05 (runs/run-05.rst) routed the block
+with no marker and ran the whole sign-off on it. Every check passed except
+the static drop (VSS 10.1% against 2.4%), the slew limit on two nets and the
+record of figures. The grid (commit de7f2ca) and the ECO stage (commit
+aefd087) were changed for those misses, and the block is being routed again
+with them. signoff/pending lists every open item.
 
 ## Targets
 
@@ -28,9 +29,9 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | global route: +33.7 ps (flow timing) | runs/run-04.rst |
-| Hold at SS and FF | no negative slack | global route: +24.6 ps at SS, +9.9 ps at FF (flow timing) | runs/run-04.rst |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | not run (no routed block) | |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +18.9 ps (sign-off, func) | runs/run-05.rst |
+| Hold at SS and FF | no negative slack | +3.7 ps at SS, +0.96 ps at FF (sign-off) | runs/run-05.rst |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 4.08%, VSS 10.1% (miss); new grid on run 05's routing, drop check alone: VDD 1.40%, VSS 2.09% | runs/run-05.rst |
 | SLVT share | at most 32% of instances | 13.9% | runs/run-04.rst |
 | Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-04.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
@@ -38,11 +39,11 @@ and the run that measured it.
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 47,837 after global routing (HEAD_DEPTH 16) | runs/run-04.rst |
+| Instances | about 50,000 | 48,802 placed cells and 14 macros, without fill (sign-off) | runs/run-05.rst |
 
-The bench figures are from the bench on the RTL at commit 314f069, where
-coverage is 100% of lines and branches and the mutants check catches 27 of
-30 and 17 of 20.
+The bench figures are from sign-off run 05 at commit a84187b, whose bench
+is that of commit 514f6ad. Coverage and mutants passed there (27 of 30 and
+17 of 20 mutants caught).
 
 ## Layout
 
