@@ -123,6 +123,12 @@ $(eval $(call stage,final,flow/route.mk flow/final_layers.tcl,route,\
 # finish it as they finish the base variant.
 ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
 
+# The hand-off layout: base, the routed block, or eco once a sign-off run has
+# found violations that the ECO stage must fix (make signoff HANDOFF=eco)
+HANDOFF         ?= base
+HANDOFF_RESULTS := $(WORK)/results/asap7/uoq/$(HANDOFF)
+HANDOFF_STAGE   := $(if $(filter eco,$(HANDOFF)),eco,final)
+
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	$(ORFS) $(BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
@@ -170,15 +176,15 @@ VIEWS_SDC := constraints/uoq_func.sdc
 IR_REPORT := build/signoff/uoq
 
 .PHONY: views
-views: eco
+views: $(HANDOFF_STAGE)
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) $(BACKEND) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner UOQ_VIEWS=$(abspath $(VIEWS)) \
-	    UOQ_VIEWS_SOURCE=$(abspath $(ECO_RESULTS)) UOQ_VIEWS_SDC=$(abspath $(VIEWS_SDC)); \
+	    UOQ_VIEWS_SOURCE=$(abspath $(HANDOFF_RESULTS)) UOQ_VIEWS_SDC=$(abspath $(VIEWS_SDC)); \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/uoq.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/uoq.v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/uoq.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(VIEWS)/uoq.v
 	cp constraints/*.sdc $(BUMPS) $(VIEWS)/
 	python3 scripts/ir_report.py $(IR_REPORT)/report.json $(VIEWS)/ir_drop.rpt
 	cp -r $(IR_REPORT)/ir $(VIEWS)/
@@ -246,19 +252,20 @@ include tests/sim.mk
 # Sign-off
 # ============================================================================
 
-# The whole block from a clean checkout to GDS, ECO included, the sign-off
-# command, the hand-off views and the project's own checks on the final
-# database and netlist. It takes hours. Every check runs even when one
-# before it fails, and the target fails if any of them did.
+# The whole block from a clean checkout to GDS (and through the ECO stage
+# with HANDOFF=eco), the sign-off command, the hand-off views and the
+# project's own checks on the final database and netlist. It takes hours.
+# Every check runs even when one before it fails, and the target fails if
+# any of them did.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: eco check-bumps
+signoff: $(HANDOFF_STAGE) check-bumps
 	@failed=""; \
-	$(SIGNOFF) run signoff/uoq.toml -j $(SIGNOFF_CORES) --out build/signoff/uoq || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/uoq.toml -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/uoq || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	$(MAKE) --no-print-directory check-floorplan DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory sim SIM_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed sim"; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

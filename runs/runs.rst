@@ -20,10 +20,14 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Are
                 route
 05     a84187b  routed,     16          +18.9     0         +0.96     0      6,646
                 sign-off
+06     28f0cd5  routed,     16          +34.0     0         +5.9      0      6,631
+                sign-off
 =====  =======  ==========  ==========  ========  ========  ========  =====  =========
 
-Run 05's figures are sign-off's on the routed block (setup at SS, hold at
-FF, both in the functional mode), and its area is sign-off's placed cell
-area. Its detailed route ended with no marker; its static drop (VSS 10.1%)
-and two slow nets led to the grid and ECO changes of commits de7f2ca and
-aefd087 (runs/run-05.rst).
+The figures of runs 05 and 06 are sign-off's on the routed block (setup at
+SS, hold at FF, both in the functional mode), and their area is sign-off's
+placed cell area. Both detailed routes ended with no marker. Run 05's
+static drop (VSS 10.1%) and two slow nets led to the grid and repair
+changes of commits de7f2ca and aefd087 (runs/run-05.rst). Run 06 routed the
+block with them and passed the whole sign-off (runs/run-06.rst).
+runs/signoff.csv holds its figures, written by ``signoff run --record``.

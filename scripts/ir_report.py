@@ -23,14 +23,17 @@ if not check or not check.get("items") or power is None:
     sys.exit(f"FAIL  {report_path} holds no ir check or no power figure")
 
 lines = [
-    "Static IR drop of the uoq block at 1.25 x peak-load power",
+    "Static IR drop of the uoq block at 1.25 x peak-load power (written by scripts/ir_report.py)",
     f"Scaled from sign-off's drop at the workload's power ({report_path}),",
     f"power {power:.2f} mW at 1 x.",
     "",
     f"{'Rail':<6}{'1 x (%)':>10}{'1 x (mV)':>10}{'1.25 x (%)':>12}{'1.25 x (mV)':>13}  Limit  Worst point",
 ]
 failed = False
-for item in check["items"]:
+drops = [item for item in check["items"] if item["name"].startswith("drop/")]
+if not drops:
+    sys.exit(f"FAIL  {report_path} holds no drop item")
+for item in drops:
     match = re.match(r"drop/(\w+)$", item["name"])
     figures = re.match(r"([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV at (.*)$", item["text"])
     if not match or not figures:

@@ -5,10 +5,10 @@
 include = "signoff/uoq.limits.toml"
 design  = "design.json"
 
-# The hand-off layout is the ECO variant of the flow (make eco); the routed
-# block before the ECO is judged with -D variant=base
+# The hand-off layout is the routed block (variant base); the ECO stage's
+# layout is judged with -D variant=eco
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/uoq/base/1_2_yosys.v"
