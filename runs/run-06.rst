@@ -60,7 +60,9 @@ Routing, DRC markers           0, 0                0, 0
 
 The worst VSS point is still the east edge north of the keep-out, (202.9,
 79.4) um, at 14.3 mV. DRC ran on 47 of the die's 231 windows, as sign-off
-samples them.
+samples them. ``make views`` wrote the hand-off views of this block, with
+the drop at 1.25 times peak load in runs/run-06_ir_drop.rpt (VDD 1.70%,
+VSS 2.56%, against 3%).
 
 3 ECO
 =====
