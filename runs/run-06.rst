@@ -40,8 +40,11 @@ instructions, BIST through the TAP and the four-state start-up.
 ==========
 
 Every check passed. The run printed FAIL only for ir, electrical and record,
-because their pending rows had nothing left under them, and the rows were
-then removed. This table compares the main figures with run 05.
+because their pending rows had nothing left under them. With the rows
+removed, ``signoff run signoff/uoq.toml -j 10`` at commit 1b852a6 ended with
+SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not
+applicable), and its figures matched runs/signoff.csv. This table compares
+the main figures with run 05.
 
 =============================  ==================  ==================
 Figure                         Run 05              Run 06

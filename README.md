@@ -9,18 +9,20 @@ ASAP7 block with a 900 MHz core clock, 14 fakeregfile_64x64 macros, scan,
 clock gating, memory BIST and an IEEE 1149.1 TAP, with its grid fed from
 package bumps.
 
-![Placed block](runs/uoq_placed.png)
+![Routed block](runs/uoq_routed.png)
 
-The picture shows the placed block at HEAD_DEPTH 16 (runs/run-02.rst): byte-queue macro pairs
-in the north band, micro-op bank pairs below them, the keep-out at the
-south-east corner and the seven supply bumps.
+The picture shows the routed block of run 06 (runs/run-06.rst): byte-queue
+macro pairs in the north band, micro-op bank pairs below them, the keep-out
+at the south-east corner, the M9 straps of the grid and the seven supply
+bumps. It is drawn by `make picture` from the final database.
 
-**The block is not signed off.** Run 05 (runs/run-05.rst) routed the block
-with no marker and ran the whole sign-off on it. Every check passed except
-the static drop (VSS 10.1% against 2.4%), the slew limit on two nets and the
-record of figures. The grid (commit de7f2ca) and the ECO stage (commit
-aefd087) were changed for those misses, and the block is being routed again
-with them. signoff/pending lists every open item.
+**Signed off.** Run 06 routed the block with no marker, and the whole
+`signoff run signoff/uoq.toml` ended with SIGNOFF PASS on it at commit
+1b852a6 (30 checks passed, in func, shift and mbist at SS, TT and FF). The
+hand-off is that routed block (variant base).
+The scripted ECO stage (`make eco`) stopped in detailed routing on it and is
+still open, as signoff/pending says. `make signoff` has not been run from a
+clean checkout as one command; its stages were run one by one.
 
 ## Targets
 
@@ -29,21 +31,20 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +18.9 ps (sign-off, func) | runs/run-05.rst |
-| Hold at SS and FF | no negative slack | +3.7 ps at SS, +0.96 ps at FF (sign-off) | runs/run-05.rst |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 4.08%, VSS 10.1% (miss); new grid on run 05's routing, drop check alone: VDD 1.40%, VSS 2.09% | runs/run-05.rst |
-| SLVT share | at most 32% of instances | 13.9% | runs/run-04.rst |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-04.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +34.0 ps (sign-off, func) | runs/run-06.rst |
+| Hold at SS and FF | no negative slack | +27.2 ps at SS, +5.9 ps at FF (sign-off) | runs/run-06.rst |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | runs/run-06.rst |
+| SLVT share | at most 32% of instances | 13.9% | runs/run-06.rst |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-06.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 48,802 placed cells and 14 macros, without fill (sign-off) | runs/run-05.rst |
+| Instances | about 50,000 | 47,779: 47,765 cells without taps, fill and decap, and 14 macros (make check-floorplan) | runs/run-06.rst |
 
-The bench figures are from sign-off run 05 at commit a84187b, whose bench
-is that of commit 514f6ad. Coverage and mutants passed there (27 of 30 and
-17 of 20 mutants caught).
+The bench figures are from sign-off run 06 at commit 1d15164. Coverage and
+mutants passed there (27 of 30 and 17 of 20 mutants caught).
 
 ## Layout
 
@@ -82,12 +83,13 @@ database and the floorplan check on a bad input. Other targets:
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
 | make final | clock tree, routing, fill, final report and GDS |
-| make eco, make views | ECO on the routed block, hand-off views (written, not yet run) |
-| make signoff | everything to GDS, then the sign-off command and the project's checks (not yet run) |
+| make eco | ECO on the routed block (stops in detailed routing on run 06, open) |
+| make views | hand-off views of the routed block, with the drop report at 1.25 x peak load |
+| make signoff | everything to GDS, then the sign-off command, the views and the project's checks (not yet run as one command) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
-| make picture | the layout picture in runs/ |
+| make picture | the layout picture in runs/ (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`make -j2 ci`) took 19 min 40 s in a fresh clone with an empty HOME and
-three cores for each half.
+CI (`.ci/run`, which runs `make -j2 ci`) took 11 min 14 s in a fresh clone
+with an empty HOME, with NUM_CORES=3 and CI_CORES=3.
