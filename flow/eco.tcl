@@ -162,14 +162,25 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 
 # On a routed block the router can stop at a pin that it finds no access to
 # (DRT-1231), on a net that the ECO never touched. Those nets lose their
-# wires too, and the router runs again.
+# wires too, and the router runs again. The error returned holds only the
+# code, so the pins are read from this session's log.
+set log_file [file join $::env(LOG_DIR) 6_eco.log]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
+  after 2000
+  set log [open $log_file r]
+  set text [read $log]
+  close $log
   set stuck {}
-  foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend stuck [$iterm getNet]
     }
