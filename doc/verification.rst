@@ -165,8 +165,9 @@ The floorplan check covers utilization, the SLVT share, the keep-out, the
 bumps, pin sides and order, macro orientation, routing layers, and the scan
 chains and their balance.
 
-The table gives the results on the placed netlist at HEAD_DEPTH 16 (commit
-aa97f85, ``make sim``).
+The table gives the results on the final netlist of run 06, the hand-off
+(``make sim`` on its 6_final.odb, runs/run-06.rst). ``make check-floorplan``
+passed all 13 checks on the same database.
 
 =================  ===========================================================
 Check              Result
