@@ -56,7 +56,7 @@ mutants passed there (27 of 30 and 17 of 20 mutants caught).
 | constraints/ | SDC: the flow file uoq.sdc and one file per mode (func, shift, mbist) |
 | flow/ | OpenROAD flow scripts' configuration and the block's hook scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
-| scripts/ | floorplan and scan target check |
+| scripts/ | floorplan and scan target check, drop report at 1.25 x peak load |
 | tests/ | netlist simulations and their bad inputs |
 | views/ | bump view |
 | doc/ | specification, interface, integration notes, verification plan, review |
