@@ -122,6 +122,9 @@ $(eval $(call stage,final,flow/route.mk flow/final_layers.tcl,route,\
 # writes the variant's 6_1_fill.odb, and the final report and the GDS stream
 # finish it as they finish the base variant.
 ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
+# The ECO's router has its own pinned thread count, so that it can run beside
+# a whole rebuild at NUM_CORES on 15 cores and still repeat exactly
+ECO_CORES   ?= 7
 
 # The hand-off layout: base, the routed block, or eco once a sign-off run has
 # found violations that the ECO stage must fix (make signoff HANDOFF=eco)
@@ -131,9 +134,9 @@ HANDOFF_STAGE   := $(if $(filter eco,$(HANDOFF)),eco,final)
 
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
-	$(ORFS) $(BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS)
-	$(ORFS) $(BACKEND) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
 
 # ============================================================================
