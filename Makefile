@@ -193,6 +193,19 @@ views: $(HANDOFF_STAGE)
 	cp -r $(IR_REPORT)/ir $(VIEWS)/
 	@ls -l $(VIEWS)
 
+# Worst path of each class (start unit to end unit) at SS for setup and FF
+# for hold, on the hand-off layout with its extracted parasitics, in each
+# mode. A report for runs/, not a check: sign-off judges the slack.
+PATHS_MODES ?= func shift mbist
+
+.PHONY: paths
+paths: $(HANDOFF_STAGE)
+	for mode in $(PATHS_MODES); do \
+	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=paths_$$mode UOQ_DATABASE=$(abspath $(HANDOFF_RESULTS))/6_final.odb \
+	    UOQ_SDC=$(abspath constraints/uoq_$$mode.sdc); \
+	done
+
 # ============================================================================
 # Checks
 # ============================================================================

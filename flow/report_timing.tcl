@@ -80,8 +80,12 @@ foreach {check corner} {max slow min fast} {
     }
   }
 
+  if {[dict size $groups] == 0} {
+    error "no $check path found at $corner"
+  }
   puts ""
-  puts "[expr {$check eq {max} ? {Setup} : {Hold}}] at $corner, worst path of each class"
+  puts "[expr {$check eq {max} ? {Setup} : {Hold}}] at $corner, worst path of each class\
+    among the 5,000 worst endpoints of each path group"
   puts [format "%-30s %9s %9s  %s" "start unit -> end unit" violating "slack ps" "start -> end"]
   dict for {key value} $groups {
     lassign $value count slack start end

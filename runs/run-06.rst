@@ -67,7 +67,37 @@ samples them. ``make views`` wrote the hand-off views of this block, with
 the drop at 1.25 times peak load in runs/run-06_ir_drop.rpt (VDD 1.70%,
 VSS 2.56%, against 3%).
 
-3 ECO
+3 Worst paths by class
+======================
+
+``make paths`` (flow/report_timing.tcl) timed the routed block again from
+its own extraction in each mode and listed the worst path from each unit to
+each other unit. Its worst slacks equal sign-off's. The excerpt is in
+runs/run-06_paths.rpt, and this table gives the worst classes in the
+functional mode.
+
+======================  ===========  =========================================
+Class                   Slack (ps)   Worst path
+======================  ===========  =========================================
+Setup, flush to         +34.0        thread select register to the write data
+micro-op queue                       of bank 0 (macro input)
+Setup, aligner          +59.0        instruction count to head pointer
+Setup, flush to merge   +64.7        redirect thread to a rename slot
+Setup, merge            +102.2       oldest-first select to a rename slot
+Setup, port to register +253.9       fetch end mark to the fetch row
+Setup, register to port +228.2       byte queue ready to fetch_ready
+Hold, scan shift        +5.9         merge credit flag to a head entry's
+                                     scan input
+Hold, TAP port          +9.1         tap_tms to the TAP state register
+Hold, APB port          +9.4         apb_paddr to the APB word register
+Hold, macro input       +11.0        read pointer to a bank's read address
+======================  ===========  =========================================
+
+The worst hold paths at FF are scan paths (flop output to the next flop's
+scan input), which the functional mode times too, since the scan input's
+check arc stays whatever the enable holds.
+
+4 ECO
 =====
 
 ``make eco`` ran on this block. Its timing on the extracted parasitics

@@ -6,23 +6,25 @@ Each run that decided something has a record beside this file. The table
 gives the stage each run reached and its main figures. Setup is the worst
 slack at the slow corner in the functional mode, hold the worst at the fast
 corner, both from the flow's own timing unless the record says otherwise.
-Area is the placed standard-cell area without taps, fill and decap.
+Area is the placed standard-cell area without taps, fill and decap. DRC is
+the count of sign-off's DRC errors on the routed GDS, in the windows that
+it samples (the detailed router's own markers are in each record).
 
-=====  =======  ==========  ==========  ========  ========  ========  =====  =========
-Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  Area
-                                                            (ps)      flow   (um2)
-=====  =======  ==========  ==========  ========  ========  ========  =====  =========
-01     5c3fb05  placement   12          +119      0         -7.7      --     5,667
-02     e6914be  placement   16          +110      0         -8.1      --     6,081
-03     aa97f85  global      16          +10.6     0         +10.0     0      6,597
+=====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
+Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC     Area
+                                                            (ps)      flow            (um2)
+=====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
+01     5c3fb05  placement   12          +119      0         -7.7      --     --      5,667
+02     e6914be  placement   16          +110      0         -8.1      --     --      6,081
+03     aa97f85  global      16          +10.6     0         +10.0     0      --      6,597
                 route
-04     3c10f11  global      16          +33.7     0         +9.9      0      6,603
+04     3c10f11  global      16          +33.7     0         +9.9      0      --      6,603
                 route
-05     a84187b  routed,     16          +18.9     0         +0.96     0      6,646
+05     a84187b  routed,     16          +18.9     0         +0.96     0      0       6,646
                 sign-off
-06     28f0cd5  routed,     16          +34.0     0         +5.9      0      6,631
+06     28f0cd5  routed,     16          +34.0     0         +5.9      0      0       6,631
                 sign-off
-=====  =======  ==========  ==========  ========  ========  ========  =====  =========
+=====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
 The figures of runs 05 and 06 are sign-off's on the routed block (setup at
 SS, hold at FF, both in the functional mode), and their area is sign-off's
