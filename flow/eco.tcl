@@ -142,6 +142,7 @@ foreach inst $locked {
 # whose pins changed or moved loses its wires
 set after [net_pins $block]
 set rerouted 0
+set new_cells {}
 dict for {name items} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $items} {
     set wire [[$block findNet $name] getWire]
@@ -151,8 +152,75 @@ dict for {name items} $after {
     incr rerouted
   }
 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  }
+}
+
+# A cell beside a new or resized one can lose the pin access that its
+# routed wires use, and the router then stops ten minutes in (DRT-1231).
+# The signal nets on the pins of every cell within a margin of a changed
+# cell, one row above and below included, are routed again as well.
+proc neighbour_nets {block cells margin_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $height}]
+    set y1 [expr {[$box yMax] + $height}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} {
+          continue
+        }
+        foreach inst [dict get $bins $x,$y] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+              continue
+            }
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set neighbours 0
+foreach net [neighbour_nets $block $new_cells 0.5] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr neighbours
+  }
+}
 global_route -end_incremental
-utl::info FLW 980 "ECO: $changed cells added or resized, $rerouted nets to route"
+utl::info FLW 980 "ECO: $changed cells added or resized, $rerouted nets to route,\
+  $neighbours more beside the changed cells"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
