@@ -24,12 +24,17 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
                 sign-off
 06     28f0cd5  routed,     16          +34.0     0         +5.9      0      0       6,631
                 sign-off
+07     2094540  clean       16          +34.0     0         +5.9      0      0       6,631
+                make
+                signoff
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
-The figures of runs 05 and 06 are sign-off's on the routed block (setup at
+The figures of runs 05 to 07 are sign-off's on the routed block (setup at
 SS, hold at FF, both in the functional mode), and their area is sign-off's
-placed cell area. Both detailed routes ended with no marker. Run 05's
+placed cell area. Their detailed routes ended with no marker. Run 05's
 static drop (VSS 10.1%) and two slow nets led to the grid and repair
 changes of commits de7f2ca and aefd087 (runs/run-05.rst). Run 06 routed the
 block with them and passed the whole sign-off (runs/run-06.rst).
 runs/signoff.csv holds its figures, written by ``signoff run --record``.
+Run 07 rebuilt the block from a clean checkout with ``make signoff`` and
+repeated run 06 exactly (runs/run-07.rst).
