@@ -132,6 +132,11 @@ HANDOFF         ?= base
 HANDOFF_RESULTS := $(WORK)/results/asap7/uoq/$(HANDOFF)
 HANDOFF_STAGE   := $(if $(filter eco,$(HANDOFF)),eco,final)
 
+# The ECO layout has a configuration of its own, which adds the comparison
+# with the routed block to the block's
+SIGNOFF_NAME   := $(if $(filter eco,$(HANDOFF)),uoq_eco,uoq)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
@@ -176,7 +181,7 @@ picture: place
 # drop to 1.25 times peak load.
 VIEWS     := build/views
 VIEWS_SDC := constraints/uoq_func.sdc
-IR_REPORT := build/signoff/uoq
+IR_REPORT := build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: views
 views: $(HANDOFF_STAGE)
@@ -278,7 +283,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: signoff
 signoff: $(HANDOFF_STAGE) check-bumps
 	@failed=""; \
-	$(SIGNOFF) run signoff/uoq.toml -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/uoq || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed sim"; \

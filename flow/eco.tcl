@@ -138,131 +138,37 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The router keeps the wires of every net it is not told about, so each net
-# whose pins changed or moved loses its wires
+# Nets whose pins changed or moved, for the log
 set after [net_pins $block]
 set rerouted 0
-set new_cells {}
 dict for {name items} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $items} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr rerouted
   }
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-  }
-}
-
-# A cell beside a new or resized one can lose the pin access that its
-# routed wires use, and the router then stops ten minutes in (DRT-1231).
-# The signal nets on the pins of every cell within a margin of a changed
-# cell, one row above and below included, are routed again as well.
-proc neighbour_nets {block cells margin_um} {
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($margin_um * $dbu)}]
-  set bin [expr {2 * $dbu}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend bins $x,$y $inst
-      }
-    }
-  }
-  set nets [dict create]
-  foreach cell $cells {
-    set box [$cell getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $height}]
-    set y1 [expr {[$box yMax] + $height}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-        if {![dict exists $bins $x,$y]} {
-          continue
-        }
-        foreach inst [dict get $bins $x,$y] {
-          set other [$inst getBBox]
-          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
-              continue
-            }
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-set neighbours 0
-foreach net [neighbour_nets $block $new_cells 0.5] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr neighbours
-  }
-}
 global_route -end_incremental
-utl::info FLW 980 "ECO: $changed cells added or resized, $rerouted nets to route,\
-  $neighbours more beside the changed cells"
+utl::info FLW 980 "ECO: $changed cells added or resized, $rerouted nets changed"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-
-# On a routed block the router can stop at a pin that it finds no access to
-# (DRT-1231), on a net that the ECO never touched. Those nets lose their
-# wires too, and the router runs again. The error returned holds only the
-# code, so the pins are read from this session's log.
-set log_file [file join $::env(LOG_DIR) 6_eco.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
+# Routed around the old wires, the changed nets stopped the router at pins
+# without access point (DRT-1231) beside the new cells, and with the wires
+# of those cells' neighbours removed as well the violations grew from pass
+# to pass. Every signal net therefore loses its wires and is routed again
+# on the global routes, as in the flow's own detailed routing.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  after 2000
-  set log [open $log_file r]
-  set text [read $log]
-  close $log
-  set stuck {}
-  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend stuck [$iterm getNet]
-    }
-  }
-  if {$attempt > 3 || $stuck eq {}} {
-    error "ECO detailed routing failed: $message"
-  }
-  foreach net [lsort -unique $stuck] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 981 "Rerouting [llength [lsort -unique $stuck]] nets without pin access"
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
+utl::info FLW 983 "ECO: wires of $unrouted nets removed ahead of detailed routing"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
