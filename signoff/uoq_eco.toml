@@ -7,10 +7,8 @@
 include = ["signoff/uoq.toml"]
 
 # The ECO adds and resizes cells and moves no other cell, keeps the clock
-# tree and leaves the ports, pins and outline alone. Fill cells are removed
-# before the ECO and placed again after it, under new names.
+# tree and leaves the ports, pins and outline alone
 [frozen]
 start  = "build/flow/results/asap7/uoq/base/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "hold and slew ECO on the routed block; fill is placed again around the new cells"
+reason = "hold and slew ECO on the routed block"
