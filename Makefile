@@ -126,9 +126,9 @@ ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
 # a whole rebuild at NUM_CORES on 15 cores and still repeat exactly
 ECO_CORES   ?= 7
 
-# The hand-off layout: base, the routed block, or eco once a sign-off run has
-# found violations that the ECO stage must fix (make signoff HANDOFF=eco)
-HANDOFF         ?= base
+# The hand-off layout is the ECO's, which adds hold margin on the routed
+# block (eco). HANDOFF=base judges and writes the routed block alone.
+HANDOFF         ?= eco
 HANDOFF_RESULTS := $(WORK)/results/asap7/uoq/$(HANDOFF)
 HANDOFF_STAGE   := $(if $(filter eco,$(HANDOFF)),eco,final)
 
@@ -273,9 +273,10 @@ include tests/sim.mk
 # Sign-off
 # ============================================================================
 
-# The whole block from a clean checkout to GDS (and through the ECO stage
-# with HANDOFF=eco), the sign-off command, the hand-off views and the
-# project's own checks on the final database and netlist. It takes hours.
+# The whole block from a clean checkout to GDS and through the ECO stage
+# (HANDOFF=base stops at the routed block), the sign-off command, the
+# hand-off views and the project's own checks on the final database and
+# netlist. It takes hours.
 # Every check runs even when one before it fails, and the target fails if
 # any of them did.
 SIGNOFF_CORES ?= 8

@@ -5,8 +5,8 @@
 include = "signoff/uoq.limits.toml"
 design  = "design.json"
 
-# The hand-off layout is the routed block (variant base); the ECO stage's
-# layout is judged with -D variant=eco
+# Variant base is the routed block. The ECO layout, the hand-off, is
+# judged by uoq_eco.toml with -D variant=eco.
 [vars]
 variant = "base"
 
