@@ -10,8 +10,9 @@ modes, the power and the test access.
 1 Views
 =======
 
-``make views`` writes the hand-off views from the routed database into
-build/views. They are listed in this table.
+``make views`` writes the hand-off views from the ECO layout, the routed
+block with its hold and slew repair, into build/views. They are listed in
+this table.
 
 ==============  ===============================  ===================================
 View            File                             Content

@@ -165,9 +165,10 @@ The floorplan check covers utilization, the SLVT share, the keep-out, the
 bumps, pin sides and order, macro orientation, routing layers, and the scan
 chains and their balance.
 
-The table gives the results on the final netlist of run 06, the hand-off
-(``make sim`` on its 6_final.odb, runs/run-06.rst). ``make check-floorplan``
-passed all 13 checks on the same database.
+The table gives the results on the final netlist of run 08, the hand-off
+ECO layout (``make sim`` on its 6_final.odb, runs/run-08.rst). They were
+the same on run 06's routed block. ``make check-floorplan`` passed all 13
+checks on the same database.
 
 =================  ===========================================================
 Check              Result

@@ -27,9 +27,11 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
 07     2094540  clean       16          +34.0     0         +5.9      0      0       6,631
                 make
                 signoff
+08     00a681b  ECO,        16          +29.5     0         +8.7      0      0       6,638
+                sign-off
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
-The figures of runs 05 to 07 are sign-off's on the routed block (setup at
+The figures of runs 05 to 08 are sign-off's on the routed block (setup at
 SS, hold at FF, both in the functional mode), and their area is sign-off's
 placed cell area. Their detailed routes ended with no marker. Run 05's
 static drop (VSS 10.1%) and two slow nets led to the grid and repair
@@ -37,4 +39,6 @@ changes of commits de7f2ca and aefd087 (runs/run-05.rst). Run 06 routed the
 block with them and passed the whole sign-off (runs/run-06.rst).
 runs/signoff.csv holds its figures, written by ``signoff run --record``.
 Run 07 rebuilt the block from a clean checkout with ``make signoff`` and
-repeated run 06 exactly (runs/run-07.rst).
+repeated run 06 exactly (runs/run-07.rst). Run 08 is the ECO stage on that
+block, which added 89 hold buffers and 5 slew buffers and routed every net
+again, and its layout is the hand-off (runs/run-08.rst).

@@ -11,18 +11,21 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the routed block of run 06 (runs/run-06.rst): byte-queue
-macro pairs in the north band, micro-op bank pairs below them, the keep-out
-at the south-east corner, the M9 straps of the grid and the seven supply
-bumps. It is drawn by `make picture` from the final database.
+The picture shows the hand-off layout, the ECO layout of run 08
+(runs/run-08.rst): byte-queue macro pairs in the north band, micro-op bank
+pairs below them, the keep-out at the south-east corner, the M9 straps of
+the grid and the seven supply bumps. It is drawn by `make picture` from the
+final database.
 
-**Signed off.** Run 06 routed the block with no marker, and the whole
-`signoff run signoff/uoq.toml` ended with SIGNOFF PASS on it at commit
-1b852a6 (30 checks passed, in func, shift and mbist at SS, TT and FF). The
-hand-off is that routed block (variant base).
-The scripted ECO stage (`make eco`) stopped in detailed routing on it and is
-still open, as signoff/pending says. `make signoff` has not been run from a
-clean checkout as one command; its stages were run one by one.
+**Signed off.** The hand-off is the ECO layout of run 08, which adds 89
+hold buffers and 5 slew buffers to the routed block and routes it again.
+`signoff run signoff/uoq_eco.toml -D variant=eco` ended with SIGNOFF PASS
+on it at commit 643fad3 (30 checks passed, in func, shift and mbist at SS,
+TT and FF, with the comparison against the routed block), and the
+floorplan check and the netlist simulations pass on it. The routed block
+without the ECO (variant base) passed too, in run 06 and again in run 07,
+in which `make signoff` rebuilt it from a clean checkout as one command and
+repeated run 06 exactly. signoff/pending lists no open item.
 
 ## Targets
 
@@ -31,20 +34,20 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +34.0 ps (sign-off, func) | runs/run-06.rst |
-| Hold at SS and FF | no negative slack | +27.2 ps at SS, +5.9 ps at FF (sign-off) | runs/run-06.rst |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | runs/run-06.rst |
-| SLVT share | at most 32% of instances | 13.9% | runs/run-06.rst |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-06.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (sign-off, func) | runs/run-08.rst |
+| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF (sign-off) | runs/run-08.rst |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | runs/run-08.rst |
+| SLVT share | at most 32% of instances | 13.9% | runs/run-08.rst |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-08.rst |
 | Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 47,779: 47,765 cells without taps, fill and decap, and 14 macros (make check-floorplan) | runs/run-06.rst |
+| Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros (make check-floorplan) | runs/run-08.rst |
 
-The bench figures are from sign-off run 06 at commit 1d15164. Coverage and
-mutants passed there (27 of 30 and 17 of 20 mutants caught).
+The bench figures are from the sign-off of run 08 at commit 643fad3.
+Coverage and mutants passed there (27 of 30 and 17 of 20 mutants caught).
 
 ## Layout
 
@@ -83,9 +86,10 @@ database and the floorplan check on a bad input. Other targets:
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
 | make final | clock tree, routing, fill, final report and GDS |
-| make eco | ECO on the routed block (stops in detailed routing on run 06, open) |
-| make views | hand-off views of the routed block, with the drop report at 1.25 x peak load |
-| make signoff | everything to GDS, then the sign-off command, the views and the project's checks (not yet run as one command) |
+| make eco | ECO on the routed block: hold and slew repair on its extracted parasitics, then routing again |
+| make views | hand-off views of the ECO layout, with the drop report at 1.25 x peak load |
+| make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
+| make signoff | everything to GDS and through the ECO, then the sign-off command, the views and the project's checks (HANDOFF=base stops at the routed block) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
