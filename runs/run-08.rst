@@ -126,3 +126,18 @@ Hold, scan shift        +8.7         head entry to another head entry's
 Hold, APB port          +10.7        apb_paddr to the APB word register
 Hold, macro input       +11.1        read pointer to a bank's read address
 ======================  ===========  =========================================
+
+5 Repeat in the clean checkout
+==============================
+
+In run 07's checkout, after a pull to commit 00a681b, ``make signoff
+HANDOFF=eco`` ran the ECO stage on run 07's routed block, reusing the
+stages whose inputs had not changed. Commits 643fad3 (the frozen
+exception) and 6838e1b (the recorded figures) were pulled there while its
+ECO routed, before its sign-off step. The ECO gave the same marker counts
+in every pass, and the command ended with "make signoff: every check
+passed" after 2 h 12 min: ``SIGNOFF PASS uoq_eco: 30 passed; not
+applicable: lock, antenna, levels, faults``, with the record check
+matching the figures recorded here, and the floorplan check and the
+netlist simulations passing. ``make signoff`` with the ECO as the default
+hand-off has not yet run in one piece from an empty build folder.

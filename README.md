@@ -25,7 +25,10 @@ TT and FF, with the comparison against the routed block), and the
 floorplan check and the netlist simulations pass on it. The routed block
 without the ECO (variant base) passed too, in run 06 and again in run 07,
 in which `make signoff` rebuilt it from a clean checkout as one command and
-repeated run 06 exactly. signoff/pending lists no open item.
+repeated run 06 exactly. In that checkout `make signoff HANDOFF=eco` then
+ran the ECO stage, repeated run 08 exactly and passed; `make signoff` with
+the ECO as its default has not run in one piece from an empty build
+folder. signoff/pending lists no open item.
 
 ## Targets
 
