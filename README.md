@@ -98,6 +98,6 @@ database and the floorplan check on a bad input. Other targets:
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the layout picture in runs/ (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`.ci/run`, which runs `make -j2 ci`) passed in 9 min 30 s in a fresh
-clone with an empty HOME at commit 630915c, with the default thread counts
+CI (`.ci/run`, which runs `make -j2 ci`) passed in 10 min 33 s in a fresh
+clone with an empty HOME at commit a99d415, with the default thread counts
 (NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command).
