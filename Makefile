@@ -161,20 +161,21 @@ check-bumps:
 	@cmp $(BUMPS) $(WORK)/uoq_bumps.txt || \
 	  { echo "$(BUMPS) is out of date: run 'make bumps'"; exit 1; }
 
-# Layout picture of the placed block, or of another database
+# Layout picture of the hand-off layout, or of another database. The
+# painter needs a Qt GUI session, so klayout runs with -z on the offscreen
+# platform.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-                $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+PICTURE_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_LEF)/fakeregfile_64x64.lef
 .PHONY: picture
-PICTURE_DATABASE ?= $(RESULTS)/3_place.odb
-PICTURE           ?= runs/uoq_placed.png
-picture: place
+PICTURE_DATABASE ?= $(HANDOFF_RESULTS)/6_final.odb
+PICTURE          ?= runs/uoq_routed.png
+picture: $(HANDOFF_STAGE)
 	@mkdir -p $(WORK)/picture
 	ODB_FILE=$(PICTURE_DATABASE) DEF_FILE=$(WORK)/picture/uoq.def \
 	  $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
-	klayout -zz -rd def=$(WORK)/picture/uoq.def -rd lefs="$(PICTURE_LEFS)" \
-	  -rd bumps=$(BUMPS) -rd png=$(PICTURE) -r flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(WORK)/picture/uoq.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd bumps=$(BUMPS) -rd png=$(PICTURE) -r flow/picture.py
 
 # Hand-off views of the final block. The timing models and parasitics take
 # one session a corner. The drop report scales the last sign-off run's

@@ -134,14 +134,40 @@ set_output_delay {*}$tap_clock -min 0     $tap_outputs
 # Crossings
 # ============================================================================
 
-# The clocks are asynchronous, and every crossing is a two-flop synchronizer
-# or data held behind a toggle handshake. Each direction is bounded to one
-# core period, which keeps the skew between bits well inside the handshake,
-# and has no hold check.
-set_max_delay  $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold                              -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_false_path -hold                              -from [get_clocks clk]  -to [get_clocks pclk]
+# In functional and BIST operation clk and pclk are asynchronous, and every
+# crossing between them is a two-flop synchronizer or data held behind a
+# toggle handshake. Each direction is bounded to one core period, which keeps
+# the skew between bits well inside the handshake, and has no hold check.
+if {![info exists shift_clocks_related]} {
+  set_max_delay  $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold                              -from [get_clocks pclk] -to [get_clocks clk]
+  set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+  set_false_path -hold                              -from [get_clocks clk]  -to [get_clocks pclk]
+}
+
+# In shift the tester drives clk and pclk from one 100 MHz source on the same
+# edge, so each chain's step between them, from its lockup latch into a scan
+# input, is timed for setup and hold. The crossings' functional paths end on
+# D inputs, which no scan flop samples while scan_en is high, so they keep
+# the bound above with no hold check.
+proc functional_inputs {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+if {[info exists shift_clocks_related]} {
+  set_max_delay  $core_period -ignore_clock_latency -from [get_clocks pclk] -to [functional_inputs clk]
+  set_false_path -hold                              -from [get_clocks pclk] -to [functional_inputs clk]
+  set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk]  -to [functional_inputs pclk]
+  set_false_path -hold                              -from [get_clocks clk]  -to [functional_inputs pclk]
+}
+
+# tck is asynchronous in every mode
 set_max_delay  $core_period -ignore_clock_latency -from [get_clocks tck]  -to [get_clocks clk]
 set_false_path -hold                              -from [get_clocks tck]  -to [get_clocks clk]
 set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks tck]

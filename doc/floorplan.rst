@@ -13,6 +13,12 @@ are set in flow/floorplan.mk and flow/geometry.tcl, and
 1 Die and core
 ==============
 
+The RTL is frozen at commit ab5e809, and with it the outline. The die, the
+core, the keep-out rectangle and the seven bumps of section 4 are fixed from
+that commit on, and the specification's limits hold the die area between
+20,930 and 20,931 um2 (204.6 x 102.3 um is 20,930.6 um2). A change to any of
+them is a change of the chip's floorplan, not of this block alone.
+
 The die is a 2:1 rectangle, sized from the synthesis at HEAD_DEPTH 16 for a
 starting utilization of 48%. Utilization is the synthesized standard-cell
 area plus the macro area over the core area less the keep-out.

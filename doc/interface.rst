@@ -15,8 +15,13 @@ are rising edges of ``clk`` as seen at the ports: a value driven in cycle
 1.1 Clocks, resets and test
 ---------------------------
 
-The block has three clocks, each asynchronous to the others, and one
-active-low reset per clock. The table lists them with the test ports.
+The block has three clocks and one active-low reset per clock. In
+functional and BIST operation the clocks are asynchronous to each other.
+During scan shift the tester drives ``clk`` and ``pclk`` from one 100 MHz
+source on the same edge, so a chain's step between the two clocks, through
+its lockup latch, is timed for setup and hold like any other path. ``tck``
+stays asynchronous in every mode. The table lists the clocks and resets with
+the test ports.
 
 ============  =====  =====  ====================================================
 Port          Dir    Width  Description
@@ -24,7 +29,7 @@ Port          Dir    Width  Description
 clk           in     1      Core clock, 900 MHz (1111 ps); 100 MHz in shift
 rst_n         in     1      Core reset, asserted asynchronously, released
                             through a synchronizer
-pclk          in     1      APB clock, 100 MHz
+pclk          in     1      APB clock, 100 MHz; one source with clk in shift
 presetn       in     1      APB reset
 tck           in     1      TAP clock, 25 MHz
 trst_n        in     1      TAP reset, acts directly on the TAP controller

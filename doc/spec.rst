@@ -170,8 +170,8 @@ selected from precomputed pointer values, so no adder follows the count.
 4.1 Clocks
 ----------
 
-The block has three clocks, each asynchronous to the others, and no divided
-or generated clocks.
+The block has three clocks and no divided or generated clocks. In
+functional and BIST operation each is asynchronous to the others.
 
 =======  ========  =================================================================
 Clock    Period    Registers
@@ -182,15 +182,20 @@ pclk     10 ns     APB front end
 tck      40 ns     TAP controller, IR and data registers
 =======  ========  =================================================================
 
-In the shift mode ``clk`` and ``pclk`` run at 10 ns. The setup uncertainty
-is 35 ps and the hold uncertainty 8 ps for every clock.
+In the shift mode the tester drives ``clk`` and ``pclk`` from one 100 MHz
+source on the same edge, so the two clocks are related there. The shift
+constraints keep no exception between them, and each scan chain's step from
+one clock to the other, through its DLLx1 lockup latch, is timed for setup
+and hold at both corners. ``tck`` is asynchronous in every mode. The setup
+uncertainty is 35 ps and the hold uncertainty 8 ps for every clock.
 
 4.2 Crossings
 -------------
 
 Single bits cross through two-flop synchronizers, and multi-bit values as
 held data behind a toggle handshake. Each crossing is bounded by a maximum
-delay of one core period with its hold check removed. The crossings are
+delay of one core period with its hold check removed, in the functional
+and BIST modes (the scan muxes hold these paths off in shift). The crossings are
 listed in this table.
 
 =================================  ===========  ==========================================

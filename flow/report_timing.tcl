@@ -92,3 +92,41 @@ foreach {check corner} {max slow min fast} {
     puts [format "%-30s %9d %9.1f  %s -> %s" $key $count $slack $start $end]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan chain steps between clk and pclk
+# ----------------------------------------------------------------------------
+
+# Only the shift mode times these steps. A step runs from a lockup latch,
+# clocked by the launching clock, into the next flop's scan input.
+if {[info exists ::shift_clocks_related]} {
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups] == 0} {
+    error "no lockup latch in $database"
+  }
+  puts ""
+  puts "Scan chain steps between clk and pclk through [llength $lockups] lockup latches, worst path"
+  puts [format "%-12s %-6s %-6s %9s  %s" direction check corner "slack ps" "start -> end"]
+  foreach {from to} {clk pclk pclk clk} {
+    foreach check {max min} {
+      foreach corner {slow fast} {
+        set paths [find_timing_paths -from $lockups -to [get_clocks $to] \
+                     -path_delay $check -corner $corner -group_path_count 100 -sort_by_slack]
+        set steps {}
+        foreach path $paths {
+          if {[get_name [get_property $path startpoint_clock]] eq $from} {
+            lappend steps $path
+          }
+        }
+        if {[llength $steps] == 0} {
+          error "no $check path from a lockup latch on $from to $to at $corner"
+        }
+        set path [lindex $steps 0]
+        puts [format "%-12s %-6s %-6s %9.1f  %s -> %s" "$from -> $to" \
+                [expr {$check eq {max} ? {setup} : {hold}}] $corner \
+                [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}

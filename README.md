@@ -12,10 +12,12 @@ package bumps.
 ![Routed block](runs/uoq_routed.png)
 
 The picture shows the hand-off layout, the ECO layout of run 08
-(runs/run-08.rst): byte-queue macro pairs in the north band, micro-op bank
-pairs below them, the keep-out at the south-east corner, the M9 straps of
-the grid and the seven supply bumps. It is drawn by `make picture` from the
-final database.
+(runs/run-08.rst), with the standard cells coloured by unit, the byte-queue
+macro pairs in the north band and the micro-op bank pairs below them, each
+marked by queue, thread and bank, the PLL keep-out at the south-east corner
+and the seven supply bumps. Most synthesized cells carry no unit in their
+names, so each takes the unit of most of its neighbours on small nets. It
+is drawn by `make picture` from the final database.
 
 **Signed off.** The hand-off is the ECO layout of run 08, which adds 89
 hold buffers and 5 slew buffers to the routed block and routes it again.
@@ -29,6 +31,23 @@ repeated run 06 exactly. In that checkout `make signoff HANDOFF=eco` then
 ran the ECO stage, repeated run 08 exactly and passed; `make signoff` with
 the ECO as its default has not run in one piece from an empty build
 folder. signoff/pending lists no open item.
+
+## Frozen outline
+
+The RTL is frozen at commit ab5e809. From there on an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+names it. The outline is fixed with it, and the specification's limits hold
+the die area between 20,930 and 20,931 um2:
+
+| Item | Value (um, from the die's lower-left corner) |
+|---|---|
+| Die | (0, 0) to (204.6, 102.3), 204.6 x 102.3 |
+| Core | (1.08, 1.08) to (203.472, 101.25) |
+| Keep-out (the core's digital PLL) | (143.262, 0) to (204.6, 27.675), 8.1% of the outline |
+| VDD bumps, 16 um pads | (25, 25), (125, 25), (75, 75), (175, 75) |
+| VSS bumps, 16 um pads | (75, 25), (25, 75), (125, 75) |
+
+doc/floorplan.rst derives them, and views/uoq_bumps.txt is the bump view.
 
 ## Targets
 
