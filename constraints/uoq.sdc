@@ -145,11 +145,7 @@ if {![info exists shift_clocks_related]} {
   set_false_path -hold                              -from [get_clocks clk]  -to [get_clocks pclk]
 }
 
-# In shift the tester drives clk and pclk from one 100 MHz source on the same
-# edge, so each chain's step between them, from its lockup latch into a scan
-# input, is timed for setup and hold. The crossings' functional paths end on
-# D inputs, which no scan flop samples while scan_en is high, so they keep
-# the bound above with no hold check.
+# D inputs of the registers on one clock
 proc functional_inputs {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -data_pins] {
@@ -160,7 +156,13 @@ proc functional_inputs {clock} {
   return $pins
 }
 
+# In shift the tester drives clk and pclk from one 100 MHz source on the same
+# edge, so each chain's step between them, from its lockup latch into a scan
+# input, is timed for setup and hold. The crossings' functional paths end on
+# D inputs, which no scan flop samples while scan_en is high, so they keep
+# the bound above with no hold check.
 if {[info exists shift_clocks_related]} {
+  # Functional crossings in shift: one period each way, no hold check
   set_max_delay  $core_period -ignore_clock_latency -from [get_clocks pclk] -to [functional_inputs clk]
   set_false_path -hold                              -from [get_clocks pclk] -to [functional_inputs clk]
   set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk]  -to [functional_inputs pclk]
