@@ -4,7 +4,7 @@ Jejune-UOQ design review findings
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review of the plan added cases
-S1 to S4. Each row below gives the failing case, its severity, the fix that
+S1 to S5. Each row below gives the failing case, its severity, the fix that
 the specification now carries and the bench run or sign-off run that covers
 it. Bench runs are named by their plusargs (doc/verification.rst).
 
@@ -63,7 +63,7 @@ R12    Registering TMS and TDI, as the edge rule     medium    The flop-only por
 2 Second review
 ===============
 
-The second review worked four more cases through the plan. All four held for
+The second review worked five more cases through the plan. All five held for
 the plan as it stood and are fixed in the specification.
 
 =====  ============================================  ========  ==========================================  ===========================
@@ -86,6 +86,12 @@ S4     ``rst_n`` alone clears the epochs and         high      ``fetch_reset`` a
        so beats are dropped as stale and rename                clears its epochs, rename empties its
        overflows.                                              buffer and owes no credits, and the branch
                                                                unit holds redirects (interface 5.1).
+S5     Micro-ops of windows sent in the first        high      No beat is accepted and no window leaves    bench ``test=core_reset``
+       cycles after the core reset period return               before the period ends, and the period
+       on a one-cycle round trip and are dropped               lasts 16 cycles past the synchronizer, the
+       as leftovers of windows sent before it.                 longest round trip. Every old micro-op
+                                                               returns inside the period, so none is
+                                                               dropped after it (interface 5.1).
 =====  ============================================  ========  ==========================================  ===========================
 
 3 Observations

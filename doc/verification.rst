@@ -60,7 +60,12 @@ test=latency                Single beats and micro-ops with empty queues, and a
                             window due by c + 7
 test=core_reset             ``rst_n`` alone in mid-traffic with windows in the
                             decoders, APB accesses during and after it (R2, R3,
-                            S4)
+                            S4). The last reset finds windows due at the longest
+                            round trip, and the windows sent from the end of the
+                            period return on the shortest. Every micro-op of the
+                            windows of the first 16 cycles must reach a slot
+                            within 12 cycles of the last of them, and ERRCOUNT
+                            must read 0 (S5)
 test=apb_reset              Registers, error responses, ``presetn`` alone in each
                             APB phase and an access right after it (R3)
 test=tap                    IDCODE, BYPASS, Capture-IR, pauses, ``trst_n`` in
@@ -77,6 +82,15 @@ test=errcount               Extra and stale micro-ops (R6), saturation, a write
 test=random +seed=1, 2      Random lengths, gaps, branches, stalls, redirects,
                             credit policies and latencies with APB traffic
 ==========================  =====================================================
+
+The last step of test=core_reset was seen to fail on two altered copies of
+the RTL, kept out of the repository. With returning micro-ops ignored for 10
+cycles more after the reset period, the first micro-ops after the period, on
+the port 7 cycles after the outputs fell, were dropped. The bench without
+the step passed all its runs on that copy, and the step failed on a slot
+mismatch. With slots withheld for 40 cycles after the period, the step
+failed on its count, with no slot for the 40 windows of the first 16 cycles
+by cycle 27.
 
 1.3 Figures
 -----------

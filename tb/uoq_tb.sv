@@ -1025,6 +1025,102 @@ module uoq_tb;
     wait_cycles(10);
     expect_read(ADDR_CTRL, RESET_CTRL, "CTRL after a write cut by rst_n");
     expect_progress(300, 20);
+
+    shortest_round_trip_after_reset();
+  endtask
+
+  // Windows sent before the reset return on the longest round trip and those
+  // of the first cycles after the period on the shortest. A design that
+  // ignores micro-ops for too long after the period drops exactly the latter,
+  // so every micro-op of the windows of the first ROUND_TRIP cycles must
+  // reach a slot within 1 + LATENCY_LIMIT + FIRST_SLOT_MARGIN cycles of the
+  // last of those windows. The margin allows for slots queued behind others.
+  localparam int FIRST_SLOT_MARGIN = 4;
+
+  task automatic shortest_round_trip_after_reset();
+    longint start;
+    longint period_end;
+    longint last_first_window;
+    longint first_beat;
+    longint first_window;
+    longint first_uop;
+    longint first_slot;
+    longint deadline;
+    int     windows[THREADS];
+    int     slots[THREADS];
+
+    // windows in the decoders at the longest round trip
+    short_streams();
+    decoder_latency(ROUND_TRIP, ROUND_TRIP);
+    stall_percent = 0;
+    wait_cycles(100);
+    start = cycle;
+    while (decoder.idle())
+      wait_limit(start, 200, "windows in the decoders");
+    pulse_core_reset(4);
+
+    // shortest round trip from the first window after the period
+    if (!ren_reset)
+      bench_fail("the core reset period ended before the decoder round trip was shortened");
+    decoder_latency(1, 1);
+    decoder.partial_percent = 0;
+    rename.policy           = CREDITS_FAST;
+
+    start = cycle;
+    while (ren_reset)
+      wait_limit(start, 40, "end of the core reset period");
+
+    // count from the first cycle with the outputs low
+    period_end        = cycle;
+    last_first_window = -1;
+    first_beat        = -1;
+    first_window      = -1;
+    first_uop         = -1;
+    first_slot        = -1;
+    foreach (windows[t]) begin
+      windows[t] = 0;
+      slots[t]   = 0;
+    end
+    forever begin
+      if (first_beat < 0 && accepted_now != 0)
+        first_beat = cycle;
+      if (first_window < 0 && windows_now > 0)
+        first_window = cycle;
+      if (cycle - period_end < ROUND_TRIP && windows_now > 0) begin
+        windows[dec_thread] += windows_now;
+        last_first_window    = cycle;
+      end
+      if (first_uop < 0 && uop_valid != 0)
+        first_uop = cycle;
+      if (first_slot < 0 && ren_valid != 0)
+        first_slot = cycle;
+      for (int i = 0; i < SLOTS; i++)
+        if (ren_valid[i])
+          slots[ren_slot[72*i + 64]]++;
+
+      if (cycle - period_end >= ROUND_TRIP) begin
+        if (last_first_window < 0) begin
+          bench_fail($sformatf("no window in the %0d cycles after the core reset period", ROUND_TRIP));
+          return;
+        end
+        if (slots[0] >= windows[0] && slots[1] >= windows[1])
+          break;
+        deadline = last_first_window + 1 + LATENCY_LIMIT + FIRST_SLOT_MARGIN;
+        if (cycle >= deadline) begin
+          bench_fail($sformatf("first windows after the core reset period: %0d/%0d slots for %0d/%0d windows by cycle %0d after it",
+                               slots[0], slots[1], windows[0], windows[1], cycle - period_end));
+          return;
+        end
+      end
+      @(stepped);
+    end
+    $display("after the core reset period: beat accepted in cycle %0d, window %0d, micro-op %0d, slot %0d",
+             first_beat - period_end, first_window - period_end, first_uop - period_end,
+             first_slot - period_end);
+    $display("first windows %0d/%0d, last in cycle %0d, all in slots by cycle %0d",
+             windows[0], windows[1], last_first_window - period_end, cycle - period_end);
+    expect_read(ADDR_ERRCOUNT, 0, "ERRCOUNT after micro-ops on the shortest round trip");
+    decoder.partial_percent = 20;
   endtask
 
   task automatic pulse_core_reset_with_access();
