@@ -178,26 +178,110 @@ picture: $(HANDOFF_STAGE)
 	  -rd lefs="$(PICTURE_LEFS)" -rd bumps=$(BUMPS) -rd png=$(PICTURE) -r flow/picture.py
 
 # Hand-off views of the final block. The timing models and parasitics take
-# one session a corner. The drop report scales the last sign-off run's
-# drop to 1.25 times peak load.
-VIEWS     := build/views
-VIEWS_SDC := constraints/uoq_func.sdc
-IR_REPORT := build/signoff/$(SIGNOFF_NAME)
+# one session a corner, and the constraints one session a mode with both
+# corners loaded. The source constraints go with them, since they hold the
+# written reasons. The drop report scales the last sign-off run's drop to
+# 1.25 times peak load.
+VIEWS       := build/views
+VIEWS_SDC   := constraints/uoq_func.sdc
+VIEWS_MODES := func shift mbist
+IR_REPORT   := build/signoff/$(SIGNOFF_NAME)
+
+# Kit sequential Liberty with the clock gates' CLK to GCLK condition dropped
+# (flow/seq_lib.tcl), read by every session that writes or checks a view
+KIT_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SEQ_DIR  := $(WORK)/lib/seq
+SEQ_LIBS := $(foreach vt,L R SL,$(foreach corner,SS FF,\
+              $(SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+SEQ_ARGS  = UOQ_SEQ_LIBS=$(abspath $(SEQ_DIR))
+
+$(SEQ_DIR)/%.lib: $(KIT_LIB)/%.lib flow/seq_lib.tcl
+	@mkdir -p $(@D)
+	tclsh flow/seq_lib.tcl $< $@
+
+$(SEQ_DIR)/%.lib: $(KIT_LIB)/%.lib.gz flow/seq_lib.tcl
+	@mkdir -p $(@D)
+	tclsh flow/seq_lib.tcl $< $@
 
 .PHONY: views
-views: $(HANDOFF_STAGE)
-	@mkdir -p $(VIEWS)
+views: $(HANDOFF_STAGE) $(SEQ_LIBS)
+	rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/constraints
 	for corner in slow fast; do \
 	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner UOQ_VIEWS=$(abspath $(VIEWS)) \
+	    RUN_LOG_NAME_STEM=views_$$corner UOQ_VIEWS=$(abspath $(VIEWS)) $(SEQ_ARGS) \
 	    UOQ_VIEWS_SOURCE=$(abspath $(HANDOFF_RESULTS)) UOQ_VIEWS_SDC=$(abspath $(VIEWS_SDC)); \
+	done
+	for mode in $(VIEWS_MODES); do \
+	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+	    RUN_LOG_NAME_STEM=views_sdc_$$mode UOQ_VIEWS=$(abspath $(VIEWS)) UOQ_VIEWS_MODE=$$mode $(SEQ_ARGS) \
+	    UOQ_VIEWS_SOURCE=$(abspath $(HANDOFF_RESULTS)) UOQ_VIEWS_SDC_DIR=$(CURDIR)/constraints; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/uoq.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(VIEWS)/uoq.v
-	cp constraints/*.sdc $(BUMPS) $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/constraints/
+	cp $(BUMPS) $(VIEWS)/
 	python3 scripts/ir_report.py $(IR_REPORT)/report.json $(VIEWS)/ir_drop.rpt
 	cp -r $(IR_REPORT)/ir $(VIEWS)/
 	@ls -l $(VIEWS)
+
+# Each view read back as the integrating level reads it: the GDS by KLayout,
+# the abstract by OpenROAD, the netlist, parasitics, constraints and timing
+# models by OpenSTA, and the bump view and drop report parsed. One PASS or
+# FAIL line per view, and a view whose check did not run to its end fails.
+VIEWS_CHECK  = $(VIEWS)/check
+VIEWS_LINES := gds lef netlist spef_slow spef_fast $(addprefix sdc_,$(VIEWS_MODES)) \
+               liberty_slow liberty_fast bumps ir_drop
+KIT_LAYERS  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+CHECK_VIEWS  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl $(SEQ_ARGS) \
+                 UOQ_VIEWS=$(abspath $(VIEWS)) UOQ_CHECK_DIR=$(abspath $(VIEWS_CHECK))
+
+.PHONY: check-views
+check-views: $(SEQ_LIBS)
+	rm -rf $(VIEWS_CHECK)
+	@mkdir -p $(VIEWS_CHECK)
+	klayout -zz -rd views=$(VIEWS) -rd layers=$(KIT_LAYERS) -rd floorplan=flow/floorplan.mk \
+	  -r scripts/check_views.py > $(VIEWS_CHECK)/layout.log 2>&1 || true
+	$(CHECK_VIEWS) RUN_LOG_NAME_STEM=check_views_abstract UOQ_CHECK_STEP=abstract \
+	  > $(VIEWS_CHECK)/abstract.log 2>&1 || true
+	for mode in $(VIEWS_MODES); do \
+	  $(CHECK_VIEWS) RUN_LOG_NAME_STEM=check_views_$$mode UOQ_CHECK_STEP=timing UOQ_CHECK_MODE=$$mode \
+	    > $(VIEWS_CHECK)/timing_$$mode.log 2>&1 || true; \
+	done
+	for corner in slow fast; do \
+	  UOQ_VIEWS=$(VIEWS) UOQ_CHECK_DIR=$(VIEWS_CHECK) UOQ_CHECK_CORNER=$$corner \
+	    sta -no_init -no_splash -exit scripts/check_models.tcl > $(VIEWS_CHECK)/liberty_$$corner.log 2>&1 || true; \
+	done
+	@sed -n '/^Timing model/,/^[A-Z]\{4\}  /p' $(VIEWS_CHECK)/liberty_slow.log $(VIEWS_CHECK)/liberty_fast.log
+	@echo
+	@failed=0; \
+	for view in $(VIEWS_LINES); do \
+	  line=$$(grep -h "^\(PASS\|FAIL\)  $$view " $(VIEWS_CHECK)/*.log | head -n 1 || true); \
+	  if [ -z "$$line" ]; then line=$$(printf "FAIL  %-13s no result, see the logs in %s" $$view $(VIEWS_CHECK)); fi; \
+	  echo "$$line"; \
+	  case "$$line" in PASS*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "VIEWS CHECK FAIL: $$failed of $(words $(VIEWS_LINES)) views"; exit 1; fi; \
+	echo "VIEWS CHECK PASS: $(words $(VIEWS_LINES)) views"
+
+# The same check must fail on an abstract with an obstruction over the
+# keep-out and a pin left out. The other views are links to the good ones.
+BAD_VIEWS := tests/cases/views_bad_lef.tcl
+.PHONY: check-views-bad
+check-views-bad:
+	rm -rf $(VIEWS)-bad
+	@mkdir -p $(VIEWS)-bad
+	for view in $(filter-out %/check %/uoq.lef,$(wildcard $(abspath $(VIEWS))/*)); do \
+	  ln -s $$view $(VIEWS)-bad/; \
+	done
+	tclsh $(BAD_VIEWS) $(VIEWS)/uoq.lef $(VIEWS)-bad/uoq.lef
+	@if $(MAKE) --no-print-directory check-views VIEWS=$(VIEWS)-bad > $(VIEWS)-bad.log 2>&1; then \
+	  echo "check-views passed the views edited by $(BAD_VIEWS)"; exit 1; fi
+	@grep "^FAIL  lef " $(VIEWS)-bad.log
+	@for fault in "missing fetch_valid" "over the keep-out on M3"; do \
+	  grep -q "^FAIL  lef .*$$fault" $(VIEWS)-bad.log || \
+	    { echo "check-views missed the fault: $$fault"; exit 1; }; done
+	@echo "check-views failed on $(BAD_VIEWS) as it must"
 
 # Worst path of each class (start unit to end unit) at SS for setup and FF
 # for hold, on the hand-off layout with its extracted parasitics, in each
@@ -287,10 +371,17 @@ signoff: $(HANDOFF_STAGE) check-bumps
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# The release bars on the hand-off, with nothing open, after make signoff
+.PHONY: release
+release: $(HANDOFF_STAGE) check-bumps
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) --release -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$(SIGNOFF_NAME)_release
 
 .PHONY: clean
 clean:

@@ -29,9 +29,13 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
                 signoff
 08     00a681b  ECO,        16          +29.5     0         +8.7      0      0       6,638
                 sign-off
+09     663acad  sign-off    16          +29.5     0         +8.7      0      0       6,638
+                of 08, new
+                shift
+                constraints
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
-The figures of runs 05 to 08 are sign-off's on the routed block (setup at
+The figures of runs 05 to 09 are sign-off's on the routed block (setup at
 SS, hold at FF, both in the functional mode), and their area is sign-off's
 placed cell area. Their detailed routes ended with no marker. Run 05's
 static drop (VSS 10.1%) and two slow nets led to the grid and repair
@@ -41,4 +45,6 @@ runs/signoff.csv holds its figures, written by ``signoff run --record``.
 Run 07 rebuilt the block from a clean checkout with ``make signoff`` and
 repeated run 06 exactly (runs/run-07.rst). Run 08 is the ECO stage on that
 block, which added 89 hold buffers and 5 slew buffers and routed every net
-again, and its layout is the hand-off (runs/run-08.rst).
+again, and its layout is the hand-off (runs/run-08.rst). Run 09 signed off
+both layouts again once the shift mode timed the scan chains' steps between
+``clk`` and ``pclk`` through their lockup latches (runs/run-09.rst).

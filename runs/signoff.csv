@@ -9,8 +9,8 @@ uoq,bench_uops_per_kcycle_2t,6000
 uoq,cell_area_um2,6630.63
 uoq,core_area_um2,20273.6
 uoq,die_area_um2,20930.6
-uoq,excepted_endpoints,1090
-uoq,exceptions,17
+uoq,excepted_endpoints,1082
+uoq,exceptions,21
 uoq,hold_slack_ns,0.005913
 uoq,max_delays_ns,11.111
 uoq,period_ns,1.111
@@ -29,8 +29,8 @@ uoq_eco,bench_uops_per_kcycle_2t,6000
 uoq_eco,cell_area_um2,6638.23
 uoq_eco,core_area_um2,20273.6
 uoq_eco,die_area_um2,20930.6
-uoq_eco,excepted_endpoints,1090
-uoq_eco,exceptions,17
+uoq_eco,excepted_endpoints,1082
+uoq_eco,exceptions,21
 uoq_eco,hold_slack_ns,0.008722
 uoq_eco,max_delays_ns,11.111
 uoq_eco,period_ns,1.111

@@ -21,16 +21,17 @@ is drawn by `make picture` from the final database.
 
 **Signed off.** The hand-off is the ECO layout of run 08, which adds 89
 hold buffers and 5 slew buffers to the routed block and routes it again.
-`signoff run signoff/uoq_eco.toml -D variant=eco` ended with SIGNOFF PASS
-on it at commit 643fad3 (30 checks passed, in func, shift and mbist at SS,
-TT and FF, with the comparison against the routed block), and the
-floorplan check and the netlist simulations pass on it. The routed block
-without the ECO (variant base) passed too, in run 06 and again in run 07,
-in which `make signoff` rebuilt it from a clean checkout as one command and
-repeated run 06 exactly. In that checkout `make signoff HANDOFF=eco` then
-ran the ECO stage, repeated run 08 exactly and passed; `make signoff` with
-the ECO as its default has not run in one piece from an empty build
-folder. signoff/pending lists no open item.
+Run 09 signed it off again at commit 663acad, after the shift mode came to
+time the scan chains' steps between `clk` and `pclk` through their lockup
+latches: `signoff run signoff/uoq_eco.toml -D variant=eco` ended with
+SIGNOFF PASS (30 checks, in func, shift and mbist at SS, TT and FF, with
+the comparison against the routed block), and `signoff run
+signoff/uoq.toml` passed on the routed block (29 checks). The floorplan
+check and the netlist simulations pass on the ECO layout (run 08).
+`make signoff` rebuilt the routed block from a clean checkout in run 07; a
+clean run of `make signoff` with the ECO as its default, from an empty
+build folder, is run 10, under way for release 1.0. signoff/pending lists
+no open item.
 
 ## Frozen outline
 
@@ -56,8 +57,8 @@ and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (sign-off, func) | runs/run-08.rst |
-| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF (sign-off) | runs/run-08.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (sign-off, func) | runs/run-09.rst |
+| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF (sign-off, every mode); lockup steps in shift +4.77 ns at SS, +4.85 ns at FF | runs/run-09.rst |
 | Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | runs/run-08.rst |
 | SLVT share | at most 32% of instances | 13.9% | runs/run-08.rst |
 | Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-08.rst |
@@ -68,8 +69,9 @@ and the run that measured it.
 | Starting utilization | 48% | 48.0% | runs/run-02.rst |
 | Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros (make check-floorplan) | runs/run-08.rst |
 
-The bench figures are from the sign-off of run 08 at commit 643fad3.
-Coverage and mutants passed there (27 of 30 and 17 of 20 mutants caught).
+The bench figures are from the sign-off of run 09 at commit 663acad.
+Coverage (every line and branch) and mutants passed there: 27 of 30 mutants
+caught, and 17 of 20 of the control mutants (doc/verification.rst, 2.1).
 
 ## Layout
 
@@ -81,10 +83,10 @@ Coverage and mutants passed there (27 of 30 and 17 of 20 mutants caught).
 | constraints/ | SDC: the flow file uoq.sdc and one file per mode (func, shift, mbist) |
 | flow/ | OpenROAD flow scripts' configuration and the block's hook scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
-| scripts/ | floorplan and scan target check, drop report at 1.25 x peak load |
+| scripts/ | floorplan and scan target check, views check, pin table, drop report at 1.25 x peak load |
 | tests/ | netlist simulations and their bad inputs |
 | views/ | bump view |
-| doc/ | specification, interface, integration notes, verification plan, review |
+| doc/ | specification, interface, integration datasheet, floorplan, verification plan, review |
 | runs/ | run table, run records and the layout picture |
 
 ## Tools
@@ -110,12 +112,15 @@ database and the floorplan check on a bad input. Other targets:
 | make final | clock tree, routing, fill, final report and GDS |
 | make eco | ECO on the routed block: hold and slew repair on its extracted parasitics, then routing again |
 | make views | hand-off views of the ECO layout, with the drop report at 1.25 x peak load |
+| make check-views | each view read back by KLayout, OpenROAD or OpenSTA, one PASS or FAIL line a view |
+| make check-views-bad | the same check on an abstract with a pin left out and an obstruction over the keep-out, expected to fail |
+| make release | the sign-off command with the release bars (`--release`) on the hand-off |
 | make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
-| make signoff | everything to GDS and through the ECO, then the sign-off command, the views and the project's checks (HANDOFF=base stops at the routed block) |
+| make signoff | everything to GDS and through the ECO, then the sign-off command, the views, their check and the project's checks (HANDOFF=base stops at the routed block) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
-| make picture | the layout picture in runs/ (PICTURE_DATABASE=, PICTURE=) |
+| make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
 CI (`.ci/run`, which runs `make -j2 ci`) passed in 10 min 33 s in a fresh
 clone with an empty HOME at commit a99d415, with the default thread counts
