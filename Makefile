@@ -289,9 +289,9 @@ check-views-bad:
 PATHS_MODES ?= func shift mbist
 
 .PHONY: paths
-paths: $(HANDOFF_STAGE)
+paths: $(HANDOFF_STAGE) $(SEQ_LIBS)
 	for mode in $(PATHS_MODES); do \
-	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	  $(ORFS) $(BACKEND) FLOW_VARIANT=$(HANDOFF) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl $(SEQ_ARGS) \
 	    RUN_LOG_NAME_STEM=paths_$$mode UOQ_DATABASE=$(abspath $(HANDOFF_RESULTS))/6_final.odb \
 	    UOQ_SDC=$(abspath constraints/uoq_$$mode.sdc); \
 	done

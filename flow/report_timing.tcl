@@ -6,7 +6,10 @@
 # SDC UOQ_SDC names. Parasitics are estimated from placement before the
 # clock tree is routed, and extracted once the block is routed.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The kit's clock gates pass no edge under the shift and BIST case analysis
+# unless their sequential Liberty is read from the views' copies
+source [file join [file dirname [info script]] views_liberty.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
 set database $::env(UOQ_DATABASE)

@@ -58,8 +58,12 @@ pclk to clk   hold   4.766   4.850   scan_lockup_4_1 to u_head0.gen_entry[2].val
 The launching flop to latch segment is timed within one clock. Its worst
 hold is 17 ps at FF (``u_apb.apb_prdata[23]`` into ``scan_lockup_4_1``).
 runs/run-09_paths.rpt is the excerpt of ``make paths`` in shift, which
-prints the same steps (within 2 ps, since it loads both corners in one
-session).
+prints the same steps and slacks. It reads the kit's sequential Liberty
+through the copies of flow/seq_lib.tcl, as the views check does. With the
+kit's files as they stand, OpenSTA passed no clock through the clock gates
+while ``scan_en`` was held at 1, and the report's worst shift hold was
+9.9 ps at FF on an ungated register instead of the 8.7 ps that sign-off
+finds behind a gate.
 
 3 Sign-off
 ==========
