@@ -173,11 +173,17 @@ targets                  floorplan            cell and a wire over the keep-out
 Drop at 1.25 x peak      make views           run 05's sign-off report (VSS
 load                     (scripts/ir_         12.7% at 1.25 x)
                          report.py)
+Hand-off views read      make check-views     an abstract with ``fetch_valid``
+back                                          left out and an obstruction over
+                                              the keep-out on M3
 =======================  ===================  ==================================
 
 The floorplan check covers utilization, the SLVT share, the keep-out, the
 bumps, pin sides and order, macro orientation, routing layers, and the scan
-chains and their balance.
+chains and their balance. The views check reads the GDS with KLayout, the
+abstract with OpenROAD, and the netlist, parasitics, the constraints of
+each mode and the timing models with OpenSTA, and compares one arc of each
+interface in the models with the block's own timing.
 
 The table gives the results on the final netlist of run 08, the hand-off
 ECO layout (``make sim`` on its 6_final.odb, runs/run-08.rst). They were
