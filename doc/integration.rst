@@ -10,7 +10,7 @@ an IEEE 1149.1 TAP. Its supply enters only at package bumps over the block.
 This datasheet covers release 1.0, whose hand-off is the ECO layout. The
 port and register behaviour is specified in the Jejune-UOQ interface
 (doc/interface.rst), which is cited here by section. Measured figures are
-from run 08 (runs/run-08.rst) unless another run is named.
+from run 10 (runs/run-10.rst), the release run, unless another run is named.
 
 1 Outline and keep-out
 ======================
@@ -53,7 +53,7 @@ consecutive pins of the edge alternate between them in the order of the
 table. Positions are pin centres along the edge.
 
 The tables of this section are printed by scripts/pin_table.tcl from the
-ECO layout of run 08::
+ECO layout of run 10::
 
     UOQ_DATABASE=build/flow/results/asap7/uoq/eco/6_final.odb \
       openroad -no_init -no_splash -exit scripts/pin_table.tcl
@@ -206,11 +206,11 @@ asynchronous in every mode, and the TAP is not on the chains.
 --------------
 
 ``clk`` enters at the middle of the north edge. Its tree reaches all core
-registers and both clock pins of each macro. The clock tree of run 08 has
+registers and both clock pins of each macro. The clock tree of run 10 has
 these figures.
 
 ==========================  ==========
-Figure                      Run 08
+Figure                      Run 10
 ==========================  ==========
 Latency, clk pin to sinks   314 ps
 Skew                        79.1 ps
@@ -382,7 +382,7 @@ Each pad lies over two whole M9 straps of its net.
 Peak load is both threads streaming, with every macro read and written in
 each cycle, and its activity is taken from the testbench's sustained run
 (test=workload). The block's power at that load is 43.4 mW in the sign-off
-of run 08, of which the 14 macros count 21 mW at 1.5 mW each. At 1.25 times
+of run 10, of which the 14 macros count 21 mW at 1.5 mW each. At 1.25 times
 peak load it is 54.2 mW, about 77 mA at 0.7 V.
 
 7.4 Static drop
@@ -390,7 +390,7 @@ peak load it is 54.2 mW, about 77 mA at 0.7 V.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 peak-load power. The drop is linear in the load, so the figures at 1.25 x
-are sign-off's figures at peak load scaled by 1.25. The drop of run 08 is
+are sign-off's figures at peak load scaled by 1.25. The drop of run 10 is
 given in this table.
 
 =====  ==============  ==============  =====  ==================================
@@ -421,7 +421,7 @@ edge. The SDFHx1 has only a QN output, so a chain inverts once per flop,
 and a chain of odd length delivers its input inverted. Every flip-flop of
 the block is on a chain except the TAP registers and the reset
 synchronizers, 77 in all. The chains are given in this table, from the
-chain trace of ``make sim`` on the netlist of run 08.
+chain trace of ``make sim`` on the netlist of run 10.
 
 =====  =======  ========  =====  =============  ========
 Chain  scan_in  scan_out  Flops  Lockup         scan_out

@@ -171,7 +171,7 @@ Four-state start-up      make sim-start       ``fetch_pick`` without its reset
 Floorplan and scan       make check-          a macro turned, a pin moved, a
 targets                  floorplan            cell and a wire over the keep-out
 Drop at 1.25 x peak      make views           run 05's sign-off report (VSS
-load                     (scripts/ir_         12.7% at 1.25 x)
+load                     (scripts/ir\_        12.7% at 1.25 x)
                          report.py)
 Hand-off views read      make check-views     an abstract with ``fetch_valid``
 back                                          left out and an obstruction over
@@ -185,10 +185,11 @@ abstract with OpenROAD, and the netlist, parasitics, the constraints of
 each mode and the timing models with OpenSTA, and compares one arc of each
 interface in the models with the block's own timing.
 
-The table gives the results on the final netlist of run 08, the hand-off
-ECO layout (``make sim`` on its 6_final.odb, runs/run-08.rst). They were
-the same on run 06's routed block. ``make check-floorplan`` passed all 13
-checks on the same database.
+The table gives the results on the final netlist of run 10, the release
+run, whose final DEF and netlist are byte for byte run 08's (``make sim`` on its
+6_final.odb, runs/run-10.rst). They were the same on run 08 and on run
+06's routed block. ``make check-floorplan`` passed all 13 checks on the
+same database, and ``make check-views`` all 12 views.
 
 =================  ===========================================================
 Check              Result

@@ -30,12 +30,17 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
 08     00a681b  ECO,        16          +29.5     0         +8.7      0      0       6,638
                 sign-off
 09     663acad  sign-off    16          +29.5     0         +8.7      0      0       6,638
-                of 08, new
+                of 08,
                 shift
-                constraints
+                steps
+                timed
+10     27dca32  clean       16          +29.5     0         +8.7      0      0       6,638
+                make
+                signoff,
+                release
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
-The figures of runs 05 to 09 are sign-off's on the routed block (setup at
+The figures of runs 05 to 10 are sign-off's on the routed block (setup at
 SS, hold at FF, both in the functional mode), and their area is sign-off's
 placed cell area. Their detailed routes ended with no marker. Run 05's
 static drop (VSS 10.1%) and two slow nets led to the grid and repair
@@ -47,4 +52,7 @@ repeated run 06 exactly (runs/run-07.rst). Run 08 is the ECO stage on that
 block, which added 89 hold buffers and 5 slew buffers and routed every net
 again, and its layout is the hand-off (runs/run-08.rst). Run 09 signed off
 both layouts again once the shift mode timed the scan chains' steps between
-``clk`` and ``pclk`` through their lockup latches (runs/run-09.rst).
+``clk`` and ``pclk`` through their lockup latches (runs/run-09.rst). Run 10
+is the release run: ``make signoff`` rebuilt the block and its ECO layout
+from an empty build folder as one command, repeated runs 06 and 08 exactly,
+and the release bars passed on it (runs/run-10.rst).

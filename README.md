@@ -11,27 +11,67 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the hand-off layout, the ECO layout of run 08
-(runs/run-08.rst), with the standard cells coloured by unit, the byte-queue
-macro pairs in the north band and the micro-op bank pairs below them, each
+The picture shows the hand-off layout, the ECO layout of release 1.0
+(runs/run-10.rst, the same as run 08's), with the standard cells coloured
+by unit, the byte-queue macro pairs in the north band and the micro-op bank pairs below them, each
 marked by queue, thread and bank, the PLL keep-out at the south-east corner
 and the seven supply bumps. Most synthesized cells carry no unit in their
 names, so each takes the unit of most of its neighbours on small nets. It
 is drawn by `make picture` from the final database.
 
-**Signed off.** The hand-off is the ECO layout of run 08, which adds 89
-hold buffers and 5 slew buffers to the routed block and routes it again.
-Run 09 signed it off again at commit 663acad, after the shift mode came to
-time the scan chains' steps between `clk` and `pclk` through their lockup
-latches: `signoff run signoff/uoq_eco.toml -D variant=eco` ended with
-SIGNOFF PASS (30 checks, in func, shift and mbist at SS, TT and FF, with
-the comparison against the routed block), and `signoff run
-signoff/uoq.toml` passed on the routed block (29 checks). The floorplan
-check and the netlist simulations pass on the ECO layout (run 08).
-`make signoff` rebuilt the routed block from a clean checkout in run 07; a
-clean run of `make signoff` with the ECO as its default, from an empty
-build folder, is run 10, under way for release 1.0. signoff/pending lists
-no open item.
+## Release 1.0
+
+Release 1.0 is commit 27dca32, signed off by run 10 (runs/run-10.rst). In
+a fresh clone with an empty build folder, `make signoff` rebuilt the block
+from RTL to GDS, ran the ECO stage, the sign-off, the views and the
+project's checks as one command in 4 h 11 min, with every check passing.
+Every stage repeated the recorded marker counts of runs 06 and 08, and the
+final DEF and netlist are byte for byte those of run 08. `make release`
+(`signoff run signoff/uoq_eco.toml -D variant=eco --release`) ended with
+SIGNOFF PASS on that build: 31 checks passed, among them lock and record
+(every figure equal to runs/signoff.csv), in func, shift and mbist at SS,
+TT and FF. `make check-views` read each hand-off view back. Commits after
+27dca32 change only documents and records.
+
+The hand-off is the ECO layout, which adds 89 hold buffers and 5 slew
+buffers to the routed block and routes it again. The routed block without
+the ECO passed the whole sign-off too (run 09). doc/integration.rst is the
+integrator's datasheet. signoff/pending lists no open item.
+
+Closed in this release:
+
+- the outline is frozen and locked (die area 20,930 to 20,931 um2);
+- the shift mode times the scan chains' four steps between `clk` and
+  `pclk` through their lockup latches for setup and hold, with at least
+  4.59 ns of slack (run 09);
+- the review case S5 (the shortest decoder round trip right after the core
+  reset period) has its bench step;
+- the abstract leaves the PLL keep-out free of obstructions on every layer,
+  and each view is read back by the tool an integrator would use.
+
+Open or weak:
+
+- The ECO stage routes every signal net again rather than only the changed
+  ones, so it is an ECO of placement and netlist, not of wires. It costs
+  4.5 ps of setup against the routed block and 1 h 41 min of routing.
+  Routing around the old wires did not converge (runs/run-08.rst).
+- Hold at FF is +8.7 ps, short of the flow's own 10 ps aim, because the
+  reroute moved the worst path after the repair.
+- No sign-off mode times a change of `scan_en` or `scan_mode`: each mode
+  holds both by case analysis, and only the flow's constraints give
+  `scan_en` its budget. There is no capture mode.
+- The macros' timing is a typical view derated by 10%, and their power the
+  estimate of 1.5 mW each (doc/integration.rst, 10).
+- OpenSTA reads the shift and BIST constraints correctly only with the
+  kit's sequential Liberty copied without the clock gates' `when`
+  condition (flow/seq_lib.tcl), and the Liberty models carry VDD and VSS as
+  plain pins (doc/integration.rst, 9).
+- A comment in flow/floorplan.mk gives 18,663 um2 of free core where
+  doc/floorplan.rst gives 18,672 um2, which counts only the keep-out's part
+  inside the core. Both give 48.0%. The file is a stage input, so it was
+  left as it is for the release.
+- 3 of 30 mutants and 3 of 20 control mutants survive; doc/verification.rst
+  (2.1) works each through.
 
 ## Frozen outline
 
@@ -52,26 +92,30 @@ doc/floorplan.rst derives them, and views/uoq_bumps.txt is the bump view.
 
 ## Targets
 
-The table gives each target of the specification against the latest figure
-and the run that measured it.
+The table gives each target of the specification against the figure of the
+release run, run 10 at commit 27dca32 (runs/run-10.rst), on the ECO layout.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release figure | Measured by |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (sign-off, func) | runs/run-09.rst |
-| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF (sign-off, every mode); lockup steps in shift +4.77 ns at SS, +4.85 ns at FF | runs/run-09.rst |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | runs/run-08.rst |
-| SLVT share | at most 32% of instances | 13.9% | runs/run-08.rst |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | runs/run-08.rst |
-| Latency, byte to window | at most 7 cycles | 6 | bench, test=latency |
-| Latency, micro-op to slot | at most 7 cycles | 5 | bench, test=latency |
-| Throughput, two threads | 6000 per 1000 cycles | 6000 | bench, test=workload |
-| Throughput, one thread | 4000 per 1000 cycles | 4000 | bench, test=single |
-| Starting utilization | 48% | 48.0% | runs/run-02.rst |
-| Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros (make check-floorplan) | runs/run-08.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (func); +62.2 ps (mbist); +3.829 ns (shift) | sign-off |
+| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF, in every mode; lockup steps in shift at least +4.77 ns | sign-off; lockup steps in run 09 |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | sign-off, scaled by scripts/ir_report.py |
+| SLVT share | at most 32% of instances | 13.9% (6,629 of 47,859 cells) | make check-floorplan |
+| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | make check-floorplan |
+| Latency, byte to window | at most 7 cycles | 6 | sign-off bench, test=latency |
+| Latency, micro-op to slot | at most 7 cycles | 5 | sign-off bench, test=latency |
+| Throughput, two threads | 6000 per 1000 cycles | 6000 | sign-off bench, test=workload |
+| Throughput, one thread | 4000 per 1000 cycles | 4000 | sign-off bench, test=single |
+| Starting utilization | 48% | 48.0% | make check-floorplan |
+| Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros | make check-floorplan |
+| Scan shift on the final netlist | every chain shifts | PASS: 8 chains, 128 bits through each | make sim-scan |
+| TAP on the final netlist | IEEE 1149.1 instructions | PASS: IDCODE, BYPASS, Capture-IR | make sim-tap |
+| BIST on the final netlist | March C- on the 14 macros | PASS: fail flags 0x0000 | make sim-bist |
+| Four-state start-up | no unknown control output after reset | PASS on the RTL and on the netlist | make sim-start |
 
-The bench figures are from the sign-off of run 09 at commit 663acad.
-Coverage (every line and branch) and mutants passed there: 27 of 30 mutants
-caught, and 17 of 20 of the control mutants (doc/verification.rst, 2.1).
+Coverage (every line and branch) and mutants passed in the same sign-off:
+27 of 30 mutants caught, and 17 of 20 of the control mutants
+(doc/verification.rst, 2.1).
 
 ## Layout
 
