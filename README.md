@@ -166,7 +166,6 @@ database and the floorplan check on a bad input. Other targets:
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`.ci/run`, which runs `make -j2 ci`) passed in 10 min 51 s in a fresh
-clone with an empty HOME at commit 51670c2, with the default thread counts
-(NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command), at low
-priority beside a detailed route.
+CI (`.ci/run`, which runs `make -j2 ci`) passed in 8 min 42 s in a fresh
+clone with an empty HOME at commit 6991dcb, with the default thread counts
+(NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command).
