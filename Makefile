@@ -27,16 +27,18 @@ MACRO_LIB     := $(WORK)/lib/fakeregfile_64x64.lib
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# Synthesis reads SYNTH_RTL, which a stage can set for itself
+SYNTH_RTL  = $(RTL)
+ORFS_ARGS  = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              WORK_HOME=$(CURDIR)/$(WORK) \
              UOQ_BUILD=$(CURDIR)/$(WORK) \
              NUM_CORES=$(NUM_CORES) \
-             VERILOG_FILES='$(abspath $(RTL))' \
+             VERILOG_FILES='$(abspath $(SYNTH_RTL))' \
              SDC_FILE=$(abspath $(SDC)) \
              DONT_USE_CELLS='$(DONT_USE)' \
              $(if $(HEAD_DEPTH),HEAD_DEPTH=$(HEAD_DEPTH))
 # The ORFS steps of one stage run in order, even under 'make -j'
-ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+ORFS  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 # Settings that change results; thread counts and paths don't
 SETTINGS := DONT_USE_CELLS=$(DONT_USE) HEAD_DEPTH=$(HEAD_DEPTH) $(notdir $(RTL))
@@ -126,16 +128,20 @@ ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
 # a whole rebuild at NUM_CORES on 15 cores and still repeat exactly
 ECO_CORES   ?= 7
 
-# The hand-off layout is the ECO's, which adds hold margin on the routed
-# block (eco). HANDOFF=base judges and writes the routed block alone.
-HANDOFF         ?= eco
+# The hand-off layout is release 1.1's (r11), a metal-only ECO on release
+# 1.0's, which is the timing ECO on the routed block (eco). HANDOFF=eco
+# judges and writes release 1.0, and HANDOFF=base the routed block alone.
+HANDOFF         ?= r11
 HANDOFF_RESULTS := $(WORK)/results/asap7/uoq/$(HANDOFF)
-HANDOFF_STAGE   := $(if $(filter eco,$(HANDOFF)),eco,final)
+HANDOFF_STAGE   := $(if $(filter base,$(HANDOFF)),final,$(HANDOFF))
 
-# The ECO layout has a configuration of its own, which adds the comparison
-# with the routed block to the block's
-SIGNOFF_NAME   := $(if $(filter eco,$(HANDOFF)),uoq_eco,uoq)
+# Each ECO layout has a configuration of its own, which adds the comparison
+# with its start to the block's
+SIGNOFF_NAME   := $(if $(filter base,$(HANDOFF)),uoq,uoq_$(HANDOFF))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
+# Release 1.1 is judged against its own RTL, netlist and bench
+HANDOFF_SOURCES := $(if $(filter r11,$(HANDOFF)),synth_r11 r11-source)
 
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
@@ -143,6 +149,77 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	  RUN_LOG_NAME_STEM=6_eco UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS)
 	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+
+# Release 1.1 changes the IDCODE version from 1 to 2. The RTL, bench and
+# simulations of release 1.0 stay as they are, so that the flow rebuilds its
+# layout, and 1.1's sources are a copy with the patches in eco/r11 applied.
+R11_TREE    := build/eco/r11
+R11_PATCHES := $(sort $(wildcard eco/r11/*.patch))
+R11_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.sv model/*.v tests/sim/*.sv)
+
+.PHONY: r11-source
+r11-source: $(R11_TREE)/patched
+$(R11_TREE)/patched: $(R11_SOURCES) $(R11_PATCHES)
+	rm -rf $(R11_TREE)
+	@mkdir -p $(R11_TREE)/tests
+	cp -r rtl tb model $(R11_TREE)/
+	cp -r tests/sim $(R11_TREE)/tests/
+	for patch in $(R11_PATCHES); do patch -p0 -s -d $(R11_TREE) < $$patch; done
+	@touch $@
+
+# The 1.1 RTL synthesized alone, for sign-off's equivalence check of the ECO
+R11_RESULTS := $(WORK)/results/asap7/uoq/r11
+R11_RTL      = $(addprefix $(R11_TREE)/,$(RTL))
+
+$(eval $(call inputs,synth_r11,$(COMMON) flow/synth.mk $(RTL) $(R11_PATCHES) $(SDC),lib,\
+  $(R11_RESULTS)/1_2_yosys.v))
+$(STAMPS)/synth_r11.done: SYNTH_RTL = $(R11_RTL)
+$(STAMPS)/synth_r11.done: $(STAMPS)/synth_r11.hash $(STAMPS)/lib.done $(R11_TREE)/patched
+	$(ORFS) FLOW_VARIANT=r11 do-yosys-canonicalize do-yosys
+	@touch $@
+
+# The ECO edits release 1.0's hand-off, routes the changed nets in a scratch
+# copy where every other net is held, and copies their wires back. The final
+# report and the GDS stream finish it as they finish the other variants.
+R11_SCRATCH := $(WORK)/objects/asap7/uoq/r11/eco
+R11_CORES   ?= 7
+R11_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11 run \
+                 UOQ_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(R11_SCRATCH)
+
+$(eval $(call inputs,r11,flow/eco_r11.py flow/eco_wires.py flow/eco_route.tcl flow/eco_merge.py,eco,\
+  $(R11_RESULTS)/6_final.gds))
+$(STAMPS)/r11.done: $(STAMPS)/r11.hash $(STAMPS)/eco.done
+	rm -rf $(R11_SCRATCH)
+	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_r11.py RUN_LOG_NAME_STEM=6_eco_r11_edit
+	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_r11_route
+	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_merge.py RUN_LOG_NAME_STEM=6_eco_r11_merge
+	cp $(ECO_RESULTS)/6_final.sdc $(R11_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(R11_RESULTS)/6_final.sdc
+	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11 do-6_report do-gds
+	@touch $@
+
+# Trial, outside the flow: release 1.0's ECO with the routed block's wires
+# kept on every net whose pins did not change, and only the rest routed
+# again in the same way, to judge whether it could replace the full reroute
+TRIAL_RESULTS := $(WORK)/results/asap7/uoq/eco_trial
+TRIAL_SCRATCH := $(WORK)/objects/asap7/uoq/eco_trial/eco
+TRIAL_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial run \
+                   UOQ_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) UOQ_ECO_BASE=$(CURDIR)/$(RESULTS) \
+                   UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH)
+
+.PHONY: eco-trial
+eco-trial: $(STAMPS)/eco.done
+	rm -rf $(TRIAL_SCRATCH)
+	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_trial.py RUN_LOG_NAME_STEM=6_eco_trial_edit
+	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_trial_route
+	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_merge.py RUN_LOG_NAME_STEM=6_eco_trial_merge
+	cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_final.sdc
+	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial do-6_report do-gds
 
 # ============================================================================
 # Views
@@ -367,7 +444,7 @@ include tests/sim.mk
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: $(HANDOFF_STAGE) check-bumps
+signoff: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
@@ -379,7 +456,7 @@ signoff: $(HANDOFF_STAGE) check-bumps
 
 # The release bars on the hand-off, with nothing open, after make signoff
 .PHONY: release
-release: $(HANDOFF_STAGE) check-bumps
+release: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) --release -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(SIGNOFF_NAME)_release
 

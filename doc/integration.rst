@@ -473,8 +473,9 @@ are given in this table (interface, 4.1).
 ===========  ======  ======  ===================================================
 Instruction  Code    Length  Data register
 ===========  ======  ======  ===================================================
-IDCODE       0001    32      0x15551001 (version 1, part 0x5551), selected by
-                             Test-Logic-Reset
+IDCODE       0001    32      0x25551001 in release 1.1 (version 2) and
+                             0x15551001 in release 1.0 (version 1), part
+                             0x5551, selected by Test-Logic-Reset
 MBIST        1000    17      BIST select, start and status
 BYPASS       1111    1       Bypass, also selected by every code not listed
 ===========  ======  ======  ===================================================

@@ -366,10 +366,22 @@ IEEE 1149.1 requires the test logic to be inactive there. The block has no bound
 ===========  ======  ======  ===================================================
 Instruction  Code    Length  Data register
 ===========  ======  ======  ===================================================
-IDCODE       0001    32      0x15551001 (version 1, part 0x5551)
+IDCODE       0001    32      Revision's code (table below), part 0x5551
 MBIST        1000    17      BIST select, start and status (4.2)
 BYPASS       1111    1       Bypass; every code not listed here also selects it
 ===========  ======  ======  ===================================================
+
+The IDCODE register holds the version field in bits 31:28, the part number
+0x5551 in bits 27:12, manufacturer code 0x000 in bits 11:1 and a 1 in bit 0.
+The version field tells the revisions apart, as given in this table. A
+tester must read the code of the revision under test and fail on any other.
+
+========  =======  ==========
+Release   Version  IDCODE
+========  =======  ==========
+1.0       1        0x15551001
+1.1       2        0x25551001
+========  =======  ==========
 
 4.2 Memory BIST
 ---------------

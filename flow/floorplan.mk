@@ -7,7 +7,7 @@
 # keep-out area). Synthesis gives 5,688 um2 of cells, and the 14 macros take
 # 14 x 234.08 um2, so the core needs 18,677 um2 free. A 2:1 die of
 # 204.6 x 102.3 um has a core of 202.392 x 100.17 um (whole sites and rows)
-# less 1,610 um2 of keep-out: 18,663 um2, or 48.0%.
+# less the 1,601 um2 of keep-out inside it: 18,672 um2, or 48.0%.
 export DIE_AREA  = 0 0 204.6 102.3
 export CORE_AREA = 1.08 1.08 203.472 101.25
 

@@ -1,0 +1,61 @@
+# ============================================================================
+# eco_trial.py : release 1.0's ECO with only its changed nets routed
+# ============================================================================
+
+# A trial, outside the release flow: release 1.0's cells and connections,
+# with the routed block's wires on every net whose pins are unchanged and
+# only the other nets routed again around them.
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import copy_wire, hold_nets
+
+scratch = os.environ["UOQ_ECO_SCRATCH"]
+os.makedirs(scratch, exist_ok=True)
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"read_db {os.environ['UOQ_ECO_SOURCE']}/6_final.odb")
+block = design.getBlock()
+
+routed = odb.dbDatabase.create()
+odb.read_db(routed, f"{os.environ['UOQ_ECO_BASE']}/6_final.odb")
+routed_block = routed.getChip().getBlock()
+
+
+def pins(net):
+    return sorted((iterm.getInst().getName(), iterm.getMTerm().getName(),
+                   *iterm.getInst().getLocation(), iterm.getInst().getOrient())
+                  for iterm in net.getITerms())
+
+
+# ============================================================================
+# Wires of the routed block
+# ============================================================================
+
+changed = []
+kept = 0
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    base = routed_block.findNet(net.getName())
+    if base is not None and base.getWire() is not None and pins(base) == pins(net):
+        copy_wire(base, net)
+        kept += 1
+    else:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        changed.append(net.getName())
+
+with open(f"{scratch}/changed_nets.txt", "w") as changed_file:
+    changed_file.write("\n".join(changed) + "\n")
+design.evalTclString(f"write_db {scratch}/edited.odb")
+
+held = hold_nets(block, set(changed))
+design.evalTclString(f"write_def {scratch}/held.def")
+print(f"ECO trial: {kept} nets keep the routed block's wires, {len(changed)} to route, {held} held")
