@@ -140,8 +140,10 @@ HANDOFF_STAGE   := $(if $(filter base,$(HANDOFF)),final,$(HANDOFF))
 SIGNOFF_NAME   := $(if $(filter base,$(HANDOFF)),uoq,uoq_$(HANDOFF))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
-# Release 1.1 is judged against its own RTL, netlist and bench
+# Release 1.1 is judged against its own RTL, netlist and bench, and its
+# netlist is simulated with its own benches
 HANDOFF_SOURCES := $(if $(filter r11,$(HANDOFF)),synth_r11 r11-source)
+HANDOFF_SIM      = $(if $(filter r11,$(HANDOFF)),SIM_TREE=$(R11_TREE) SIM_DIR=build/sim/r11)
 
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
@@ -419,11 +421,15 @@ SIGNOFF    ?= signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_CORES   ?= 4
 
-.PHONY: ci ci-function ci-early
-ci: ci-function ci-early check-floorplan-bad
+.PHONY: ci ci-function ci-early ci-r11
+ci: ci-function ci-early check-floorplan-bad ci-r11
 
 ci-function:
 	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
+
+# Release 1.1's patched copy of the RTL and bench
+ci-r11: r11-source
+	$(SIGNOFF) run signoff/uoq_r11.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/ci_r11
 
 ci-early: ci-place
 	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --early $(RESULTS)/3_3_place_gp.odb \
@@ -450,7 +456,7 @@ signoff: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed sim"; \
+	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SIM) || failed="$$failed sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -208,3 +208,60 @@ synthesis had merged its synchronous reset into logic that also reads the
 flop's own output. That is a pessimism of four-state simulation, since
 forcing the flop to 0 or to 1 gave 0 at its input both times, but it can
 return with any new synthesis, and the check will then fail again.
+
+4 Release 1.1
+=============
+
+Release 1.1 differs from release 1.0 only in the IDCODE version field, so
+its benches expect 0x25551001 where release 1.0's expect 0x15551001
+(interface 4.1). The benches of release 1.0 are left as they are.
+eco/r11/bench.patch changes the expected code in the reference model,
+which the self-checking bench reads, and in the netlist simulation bench.
+``make r11-source`` copies the RTL, benches and models to build/eco/r11 and
+applies it there together with the RTL patch.
+
+The netlist simulations take their bench, RTL and models from ``SIM_TREE``,
+which is the checkout unless it is set. Release 1.1 is simulated with
+``make sim SIM_TREE=build/eco/r11 SIM_DIR=build/sim/r11 SIM_DATABASE=...``.
+Rules on the copy depend on its stamp (build/eco/r11/patched), which is
+rebuilt when a source or a patch changes.
+
+``make sim-revision-bad`` runs the TAP test of each release's benches on
+both releases' RTL and passes only when every run ends as this table gives.
+Each row holds for the netlist simulation bench and for the self-checking
+bench, which makes eight runs.
+The netlist simulation bench is compiled with Icarus and the self-checking
+bench with Verilator, because Icarus does not accept the unpacked structs
+of the reference model.
+
+==================  ==========  ==========================================
+Bench               RTL         Expected outcome of +test=tap
+==================  ==========  ==========================================
+1.0                 1.0         Pass
+1.1                 1.1         Pass
+1.0                 1.1         Fail, IDCODE read 0x25551001, expected
+                                0x15551001
+1.1                 1.0         Fail, IDCODE read 0x15551001, expected
+                                0x25551001
+==================  ==========  ==========================================
+
+The results in this table were taken on the RTL and benches of release
+1.0, on their copy from ``make r11-source``, and on the netlist of release
+1.0 after global placement (3_3_place_gp.odb, built from commit adb6512).
+
+=============================  ============================================
+Run                            Result
+=============================  ============================================
+make sim-revision-bad          PASS, all eight runs as in the table above
+The same with no patch         FAIL, ``the check passed a bad input`` on
+applied to the copy            the 1.0 bench on the unpatched copy
+The same with the reference    FAIL, ``no BENCH PASS`` for the 1.1
+model left at 1.0              self-checking bench on the 1.1 RTL
+make sim-tap, 1.0 bench on     PASS, IDCODE 0x15551001
+the 1.0 netlist
+make sim-tap, 1.1 bench on     FAIL, IDCODE read 0x15551001 after
+the 1.0 netlist                ``trst_n``, expected 0x25551001
+=============================  ============================================
+
+No netlist of release 1.1 was simulated, and the self-checking bench ran
+only its TAP test on release 1.1.

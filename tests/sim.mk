@@ -7,10 +7,21 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR     := build/sim
 SIM_RESULTS := build/flow/results/asap7/uoq/base
 SIM_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_BENCH   := tests/sim/uoq_sim_tb.sv
-SIM_MACRO   := model/fakeregfile_64x64.v
+
+# Bench, RTL and models of the checkout, or of a release's patched copy
+# (SIM_TREE=build/eco/r11). Rules depend on the copy's stamp, not on its
+# files, because make writes the stamp after the files.
+SIM_TREE      := .
+SIM_SOURCE    := $(patsubst ./%,%,$(SIM_TREE:%/=%)/)
+SIM_RTL_FILES := rtl/uoq_pkg.sv $(filter-out rtl/uoq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+sim_inputs = $(if $(SIM_SOURCE),$(patsubst $(SIM_SOURCE)%,$(SIM_TREE)/patched,$(1)),$(1))
+
+SIM_BENCH   := $(SIM_SOURCE)tests/sim/uoq_sim_tb.sv
+SIM_MACRO   := $(SIM_SOURCE)model/fakeregfile_64x64.v
+SIM_GATE    := $(SIM_SOURCE)model/ICGx1_ASAP7_75t_L.sv
 SIM_CELLS   := $(SIM_DIR)/cells/asap7.v
-SIM_RTL     := rtl/uoq_pkg.sv $(filter-out rtl/uoq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL     := $(addprefix $(SIM_SOURCE),$(SIM_RTL_FILES))
 SIM_RUN     := tests/sim/run.sh
 SIM_TRACE   := python3 tests/sim/scan_chains.py
 SIM_COMPILE := iverilog -g2012 -s uoq_sim_tb
@@ -22,7 +33,7 @@ SIM_DATABASE := $(firstword $(shell ls -t $(SIM_STAGES:%=$(SIM_RESULTS)/%.odb) 2
 endif
 
 .PHONY: sim sim-scan sim-tap sim-bist sim-start sim-database
-.PHONY: sim-bad sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad
+.PHONY: sim-bad sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad sim-revision-bad
 
 sim: sim-scan sim-tap sim-bist sim-start
 
@@ -72,19 +83,19 @@ $(SIM_DIR)/netlist/uoq.v: $(SIM_DATABASE) tests/sim/netlist.tcl | sim-database
 $(SIM_DIR)/%/uoq.v: $(SIM_DATABASE) tests/sim/netlist.tcl tests/cases/%.tcl | sim-database
 	$(call sim_netlist,$(CURDIR)/tests/cases/$*.tcl)
 
-# $(1) design and model files
+# $(1) design and model files, $(2) bench if not SIM_BENCH
 define sim_compile
 @mkdir -p $(@D)
-$(SIM_COMPILE) -o $@ $(1) $(SIM_BENCH) > $(@D)/compile.log 2>&1 || \
+$(SIM_COMPILE) -o $@ $(1) $(or $(2),$(SIM_BENCH)) > $(@D)/compile.log 2>&1 || \
   { grep -v '^.*: sorry: constant selects' $(@D)/compile.log | tail -n 20; \
     echo "FAIL  sim_compile  see $(@D)/compile.log"; exit 1; }
 endef
 
-$(SIM_DIR)/%/sim.vvp: $(SIM_DIR)/%/uoq.v $(SIM_CELLS) $(SIM_MACRO) $(SIM_BENCH)
+$(SIM_DIR)/%/sim.vvp: $(SIM_DIR)/%/uoq.v $(SIM_CELLS) $(call sim_inputs,$(SIM_MACRO) $(SIM_BENCH))
 	$(call sim_compile,$(SIM_CELLS) $(SIM_MACRO) $<)
 
-$(SIM_DIR)/rtl/sim.vvp: $(SIM_RTL) $(SIM_MACRO) model/ICGx1_ASAP7_75t_L.sv $(SIM_BENCH)
-	$(call sim_compile,$(SIM_RTL) $(SIM_MACRO) model/ICGx1_ASAP7_75t_L.sv)
+$(SIM_DIR)/rtl/sim.vvp: $(call sim_inputs,$(SIM_RTL) $(SIM_MACRO) $(SIM_GATE) $(SIM_BENCH))
+	$(call sim_compile,$(SIM_RTL) $(SIM_MACRO) $(SIM_GATE))
 
 # ============================================================================
 # Simulations
@@ -142,7 +153,7 @@ sim-tap-bad: $(SIM_DIR)/tap_tdo_en_high/sim.vvp
 # flags must name exactly that macro (bit 12, 0x1000)
 SIM_STUCK := +stuck_macro=u_uopq1.u_bank2.u_ram
 
-$(SIM_DIR)/stuck/sim.vvp: $(SIM_DIR)/netlist/uoq.v $(SIM_CELLS) tests/cases/fakeregfile_64x64_stuck.sv $(SIM_BENCH)
+$(SIM_DIR)/stuck/sim.vvp: $(SIM_DIR)/netlist/uoq.v $(SIM_CELLS) tests/cases/fakeregfile_64x64_stuck.sv $(call sim_inputs,$(SIM_BENCH))
 	$(call sim_compile,$(SIM_CELLS) tests/cases/fakeregfile_64x64_stuck.sv $<)
 
 sim-bist-bad: $(SIM_DIR)/stuck/sim.vvp
@@ -152,14 +163,107 @@ sim-bist-bad: $(SIM_DIR)/stuck/sim.vvp
 	$(SIM_RUN) $(SIM_DIR)/stuck/bist_expected.log vvp -n $< +test=bist $(SIM_STUCK) +expect_fail=1000
 
 # The RTL with the fetch_pick register's reset taken out
-$(SIM_DIR)/start_lost_reset/uoq_steer.sv: rtl/uoq_steer.sv tests/cases/start_lost_reset.patch
+$(SIM_DIR)/start_lost_reset/uoq_steer.sv: $(call sim_inputs,$(SIM_SOURCE)rtl/uoq_steer.sv) tests/cases/start_lost_reset.patch
 	@mkdir -p $(@D)
-	patch -s -o - rtl/uoq_steer.sv tests/cases/start_lost_reset.patch > $@
+	patch -s -o - $(SIM_SOURCE)rtl/uoq_steer.sv tests/cases/start_lost_reset.patch > $@
 
-$(SIM_DIR)/start_lost_reset/sim.vvp: $(SIM_DIR)/start_lost_reset/uoq_steer.sv $(SIM_RTL) $(SIM_MACRO) $(SIM_BENCH)
-	$(call sim_compile,$(filter-out rtl/uoq_steer.sv,$(SIM_RTL)) $< $(SIM_MACRO) model/ICGx1_ASAP7_75t_L.sv)
+$(SIM_DIR)/start_lost_reset/sim.vvp: $(SIM_DIR)/start_lost_reset/uoq_steer.sv $(call sim_inputs,$(SIM_RTL) $(SIM_MACRO) $(SIM_BENCH))
+	$(call sim_compile,$(filter-out $(SIM_SOURCE)rtl/uoq_steer.sv,$(SIM_RTL)) $< $(SIM_MACRO) $(SIM_GATE))
 
 sim-start-bad: $(SIM_DIR)/start_lost_reset/sim.vvp
 	$(call sim_expect_fail,$(SIM_DIR)/start_lost_reset/result.log,\
 	  $(SIM_RUN) $(SIM_DIR)/start_lost_reset/start.log vvp -n $< +test=start,\
 	  unknown control output)
+
+# ============================================================================
+# Revisions
+# ============================================================================
+
+# TAP runs of both releases' benches on both releases' RTL. A bench on the
+# other release's RTL must fail on the IDCODE, and on its own RTL it must
+# pass, so that a broken compile is not taken for a caught mismatch.
+R10_DESIGN    := $(SIM_RTL_FILES) model/fakeregfile_64x64.v model/ICGx1_ASAP7_75t_L.sv
+R11_DESIGN    := $(addprefix $(R11_TREE)/,$(R10_DESIGN))
+R10_SIM_BENCH := tests/sim/uoq_sim_tb.sv
+R11_SIM_BENCH := $(R11_TREE)/tests/sim/uoq_sim_tb.sv
+R10_BENCH     := model/uoq_model.sv tb/uoq_tb_pkg.sv tb/uoq_apb_master.sv tb/uoq_tap_driver.sv tb/uoq_tb.sv
+R11_BENCH     := $(addprefix $(R11_TREE)/,$(R10_BENCH))
+
+R10_ON_R11_SIM   := read 0x25551001, expected 0x15551001
+R11_ON_R10_SIM   := read 0x15551001, expected 0x25551001
+R10_ON_R11_BENCH := IDCODE 25551001, expected 15551001
+R11_ON_R10_BENCH := IDCODE 15551001, expected 25551001
+
+SIM_REVISIONS := $(SIM_DIR)/revision
+BENCH_COMPILE := verilator --binary --timing -j 2 -Wno-fatal --top-module uoq_tb
+
+# $(1) design and model files, $(2) bench files
+define bench_compile
+@mkdir -p $(@D)
+$(BENCH_COMPILE) --Mdir $(@D) $(1) $(2) > $(@D)/compile.log 2>&1 || \
+  { grep '^%Error' $(@D)/compile.log | head -n 20; echo "FAIL  bench_compile  see $(@D)/compile.log"; exit 1; }
+endef
+
+# $(1) log, $(2) command
+define bench_expect_pass
+@timeout 600 $(2) > $(1) 2>&1 && grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) || \
+  { tail -n 20 $(1); echo "FAIL  $@  no BENCH PASS in $(1)"; exit 1; }
+@echo "PASS  $@  BENCH PASS in $(1)"
+endef
+
+# $(1) log, $(2) command, $(3) text that its BENCH FAIL line must hold
+define bench_expect_fail
+@timeout 600 $(2) > $(1) 2>&1; \
+  if grep -q '^BENCH PASS' $(1); then tail -n 20 $(1); echo "FAIL  $@  the bench passed a bad input"; exit 1; fi
+@grep '^BENCH FAIL' $(1) | grep -qF -- '$(strip $(3))' || \
+  { tail -n 20 $(1); echo "FAIL  $@  the bench failed, but not with '$(strip $(3))'"; exit 1; }
+@echo "PASS  $@  failed as it must: $$(grep '^BENCH FAIL' $(1) | head -n 1)"
+endef
+
+# Netlist simulation bench (r10_on_r11 is the 1.0 bench on the 1.1 RTL)
+$(SIM_REVISIONS)/r10_on_r10/sim.vvp: $(R10_DESIGN) $(R10_SIM_BENCH)
+	$(call sim_compile,$(R10_DESIGN),$(R10_SIM_BENCH))
+
+$(SIM_REVISIONS)/r10_on_r11/sim.vvp: $(R11_TREE)/patched $(R10_SIM_BENCH)
+	$(call sim_compile,$(R11_DESIGN),$(R10_SIM_BENCH))
+
+$(SIM_REVISIONS)/r11_on_r10/sim.vvp: $(R10_DESIGN) $(R11_TREE)/patched
+	$(call sim_compile,$(R10_DESIGN),$(R11_SIM_BENCH))
+
+$(SIM_REVISIONS)/r11_on_r11/sim.vvp: $(R11_TREE)/patched
+	$(call sim_compile,$(R11_DESIGN),$(R11_SIM_BENCH))
+
+# Self-checking bench
+$(SIM_REVISIONS)/r10_on_r10/bench/Vuoq_tb: $(R10_DESIGN) $(R10_BENCH)
+	$(call bench_compile,$(R10_DESIGN),$(R10_BENCH))
+
+$(SIM_REVISIONS)/r10_on_r11/bench/Vuoq_tb: $(R11_TREE)/patched $(R10_BENCH)
+	$(call bench_compile,$(R11_DESIGN),$(R10_BENCH))
+
+$(SIM_REVISIONS)/r11_on_r10/bench/Vuoq_tb: $(R10_DESIGN) $(R11_TREE)/patched
+	$(call bench_compile,$(R10_DESIGN),$(R11_BENCH))
+
+$(SIM_REVISIONS)/r11_on_r11/bench/Vuoq_tb: $(R11_TREE)/patched
+	$(call bench_compile,$(R11_DESIGN),$(R11_BENCH))
+
+SIM_PAIRS := r10_on_r10 r11_on_r11 r10_on_r11 r11_on_r10
+
+sim-revision-bad: $(SIM_PAIRS:%=$(SIM_REVISIONS)/%/sim.vvp) $(SIM_PAIRS:%=$(SIM_REVISIONS)/%/bench/Vuoq_tb)
+	$(SIM_RUN) $(SIM_REVISIONS)/r10_on_r10/tap.log vvp -n $(SIM_REVISIONS)/r10_on_r10/sim.vvp +test=tap
+	$(SIM_RUN) $(SIM_REVISIONS)/r11_on_r11/tap.log vvp -n $(SIM_REVISIONS)/r11_on_r11/sim.vvp +test=tap
+	$(call sim_expect_fail,$(SIM_REVISIONS)/r10_on_r11/result.log,\
+	  $(SIM_RUN) $(SIM_REVISIONS)/r10_on_r11/tap.log vvp -n $(SIM_REVISIONS)/r10_on_r11/sim.vvp +test=tap,\
+	  $(R10_ON_R11_SIM))
+	$(call sim_expect_fail,$(SIM_REVISIONS)/r11_on_r10/result.log,\
+	  $(SIM_RUN) $(SIM_REVISIONS)/r11_on_r10/tap.log vvp -n $(SIM_REVISIONS)/r11_on_r10/sim.vvp +test=tap,\
+	  $(R11_ON_R10_SIM))
+	$(call bench_expect_pass,$(SIM_REVISIONS)/r10_on_r10/bench/tap.log,\
+	  $(SIM_REVISIONS)/r10_on_r10/bench/Vuoq_tb +test=tap)
+	$(call bench_expect_pass,$(SIM_REVISIONS)/r11_on_r11/bench/tap.log,\
+	  $(SIM_REVISIONS)/r11_on_r11/bench/Vuoq_tb +test=tap)
+	$(call bench_expect_fail,$(SIM_REVISIONS)/r10_on_r11/bench/tap.log,\
+	  $(SIM_REVISIONS)/r10_on_r11/bench/Vuoq_tb +test=tap,\
+	  $(R10_ON_R11_BENCH))
+	$(call bench_expect_fail,$(SIM_REVISIONS)/r11_on_r10/bench/tap.log,\
+	  $(SIM_REVISIONS)/r11_on_r10/bench/Vuoq_tb +test=tap,\
+	  $(R11_ON_R10_BENCH))
