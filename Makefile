@@ -204,23 +204,35 @@ $(STAMPS)/r11.done: $(STAMPS)/r11.hash $(STAMPS)/eco.done
 	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11 do-6_report do-gds
 	@touch $@
 
+# The edit must refuse a layout that it does not expect, such as its own
+# result, where bit 29 is already fed by the capture-1 cells
+R11_BAD_LOG := $(WORK)/logs/asap7/uoq/r11_bad/6_eco_r11_edit.log
+.PHONY: eco-r11-bad
+eco-r11-bad: $(STAMPS)/r11.done
+	@if $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11_bad run RUN_SCRIPT=$(CURDIR)/flow/eco_r11.py \
+	    RUN_LOG_NAME_STEM=6_eco_r11_edit UOQ_ECO_SOURCE=$(CURDIR)/$(R11_RESULTS) \
+	    UOQ_ECO_SCRATCH=$(CURDIR)/$(WORK)/objects/asap7/uoq/r11_bad/eco > /dev/null 2>&1; then \
+	  echo "eco_r11.py edited release 1.1's own layout"; exit 1; fi
+	@grep "^ECO r11: .*expected OAI22" $(R11_BAD_LOG)
+	@echo "eco_r11.py refused release 1.1's own layout as it must"
+
 # Trial, outside the flow: release 1.0's ECO with the routed block's wires
 # kept on every net whose pins did not change, and only the rest routed
 # again in the same way, to judge whether it could replace the full reroute
 TRIAL_RESULTS := $(WORK)/results/asap7/uoq/eco_trial
 TRIAL_SCRATCH := $(WORK)/objects/asap7/uoq/eco_trial/eco
 TRIAL_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial run \
-                   UOQ_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) UOQ_ECO_BASE=$(CURDIR)/$(RESULTS) \
-                   UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH)
+                   UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH)
 
 .PHONY: eco-trial
-eco-trial: $(STAMPS)/eco.done
+eco-trial: $(STAMPS)/final.done
 	rm -rf $(TRIAL_SCRATCH)
+	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_trial_repair.tcl RUN_LOG_NAME_STEM=6_eco_trial_repair
 	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_trial.py RUN_LOG_NAME_STEM=6_eco_trial_edit
 	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_trial_route
 	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_merge.py RUN_LOG_NAME_STEM=6_eco_trial_merge
-	cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_final.sdc
+	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_final.sdc
 	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial do-6_report do-gds
 
 # ============================================================================

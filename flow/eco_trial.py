@@ -2,9 +2,9 @@
 # eco_trial.py : release 1.0's ECO with only its changed nets routed
 # ============================================================================
 
-# A trial, outside the release flow: release 1.0's cells and connections,
-# with the routed block's wires on every net whose pins are unchanged and
-# only the other nets routed again around them.
+# A trial, outside the release flow: release 1.0's repair as eco.tcl makes
+# it (eco_trial_repair.tcl), with the routed block's wires put back on every
+# net whose pins are unchanged and only the other nets routed again.
 
 import os
 import sys
@@ -16,15 +16,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_wires import copy_wire, hold_nets
 
 scratch = os.environ["UOQ_ECO_SCRATCH"]
-os.makedirs(scratch, exist_ok=True)
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString(f"read_db {os.environ['UOQ_ECO_SOURCE']}/6_final.odb")
+design.evalTclString(f"read_db {scratch}/repaired.odb")
 block = design.getBlock()
 
 routed = odb.dbDatabase.create()
-odb.read_db(routed, f"{os.environ['UOQ_ECO_BASE']}/6_final.odb")
+odb.read_db(routed, f"{os.environ['UOQ_ECO_SOURCE']}/6_final.odb")
 routed_block = routed.getChip().getBlock()
 
 
