@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_wires import copy_wire, fingerprint, routed_signal_nets
+from eco_wires import copy_wire, def_routes, fingerprint, routed_signal_nets
 
 scratch = os.environ["UOQ_ECO_SCRATCH"]
 results = os.environ["RESULTS_DIR"]
@@ -38,14 +38,13 @@ for lef in [os.environ["TECH_LEF"], *os.environ["SC_LEF"].split(), *os.environ["
 odb.read_def(routed.getTech(), f"{scratch}/routed.def")
 routed_block = routed.getChip().getBlock()
 
+routes = def_routes(f"{scratch}/routed.def", set(changed))
 held_before = {net.getName(): fingerprint(net) for net in routed_signal_nets(block)}
 for name in changed:
     source = routed_block.findNet(name)
-    if source is None or source.getWire() is None:
+    if source is None or source.getWire() is None or name not in routes:
         sys.exit(f"ECO: net {name} has no wire in {scratch}/routed.def")
-    copy_wire(source, block.findNet(name))
-    if fingerprint(block.findNet(name)) != fingerprint(source):
-        sys.exit(f"ECO: the wire of {name} differs from its routed copy")
+    copy_wire(source, block.findNet(name), routes[name]["rects"])
 
 # Every other net keeps the wires that it had
 moved = [name for name, print_ in held_before.items() if fingerprint(block.findNet(name)) != print_]
@@ -54,6 +53,13 @@ if moved:
 unrouted = [name for name in changed if block.findNet(name).getWire() is None]
 if unrouted:
     sys.exit(f"ECO: nets {unrouted} are left without wires")
+
+# The copied routes, patches included, read back as the router wrote them
+design.evalTclString(f"write_def {scratch}/merged.def")
+merged = def_routes(f"{scratch}/merged.def", set(changed))
+differ = [name for name in changed if merged.get(name, {}).get("text") != routes[name]["text"]]
+if differ:
+    sys.exit(f"ECO: the DEF routes of {differ} differ from {scratch}/routed.def")
 print(f"ECO: wires copied for {len(changed)} nets, {len(held_before)} nets held")
 
 design.evalTclString(f"write_db {results}/6_1_fill.odb")

@@ -13,7 +13,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_wires import copy_wire, hold_nets
+from eco_wires import copy_wire, def_routes, hold_nets
 
 scratch = os.environ["UOQ_ECO_SCRATCH"]
 
@@ -25,6 +25,8 @@ block = design.getBlock()
 routed = odb.dbDatabase.create()
 odb.read_db(routed, f"{os.environ['UOQ_ECO_SOURCE']}/6_final.odb")
 routed_block = routed.getChip().getBlock()
+routes = def_routes(f"{os.environ['UOQ_ECO_SOURCE']}/6_final.def",
+                    {net.getName() for net in routed_block.getNets()})
 
 
 def pins(net):
@@ -44,7 +46,7 @@ for net in block.getNets():
         continue
     base = routed_block.findNet(net.getName())
     if base is not None and base.getWire() is not None and pins(base) == pins(net):
-        copy_wire(base, net)
+        copy_wire(base, net, routes[net.getName()]["rects"])
         kept += 1
     else:
         if net.getWire() is not None:

@@ -65,7 +65,43 @@ def hold_nets(block, free_names):
 # Wire copy between databases
 # ----------------------------------------------------------------------------
 
-def copy_wire(source_net, target_net):
+def def_routes(def_path, names):
+    """Each named net's routing statements and patches, from a DEF's NETS section."""
+    routes = {}
+    net_name = None
+    in_nets = False
+    with open(def_path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                in_nets = True
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if not in_nets:
+                continue
+            if words[0] == "-":
+                net_name = words[1] if words[1] in names else None
+                if net_name is not None:
+                    routes[net_name] = {"text": [], "rects": []}
+            if net_name is None:
+                continue
+            if words[0] in ("+", "NEW") and ("ROUTED" in words or words[0] == "NEW"):
+                routes[net_name]["text"].append(" ".join(words).rstrip(" ;"))
+            if "RECT" in words:
+                at = words.index("RECT")
+                routes[net_name]["rects"].append(tuple(int(word) for word in words[at + 2:at + 6]))
+            if words[-1] == ";":
+                net_name = None
+    return routes
+
+
+# Python cannot take the decoder's rectangle, whose getter has output
+# arguments, so a net's patches come in their order from the DEF that the
+# source database was read from
+def copy_wire(source_net, target_net, rects=()):
     """Encode the source net's wire, from another database, on the target net."""
     target_block = target_net.getBlock()
     tech = target_block.getTech()
@@ -76,7 +112,7 @@ def copy_wire(source_net, target_net):
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire_create(target_net))
     junctions = {}
-    point = None
+    patches = list(rects)
 
     def layer(source_layer):
         return tech.findLayer(source_layer.getName())
@@ -92,37 +128,47 @@ def copy_wire(source_net, target_net):
         inst = target_block.findInst(source_iterm.getInst().getName())
         return inst.findITerm(source_iterm.getMTerm().getName())
 
+    # A path of a net with a non-default rule carries the rule as the next
+    # opcode, and the encoder takes it with the path
+    def path_rule():
+        if decoder.peek() != odb.dbWireDecoder.RULE:
+            return ()
+        decoder.next()
+        source_rule = decoder.getRule()
+        rule = target_block.findNonDefaultRule(source_rule.getNonDefaultRule().getName())
+        if rule is None:
+            raise RuntimeError(f"rule of {source_net.getName()} is not in the target block")
+        return (rule.getLayerRule(layer(source_rule.getLayer())),)
+
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
         if opcode == odb.dbWireDecoder.PATH:
-            encoder.newPath(layer(decoder.getLayer()), decoder.getWireType())
+            path_layer, wire_type = layer(decoder.getLayer()), decoder.getWireType()
+            encoder.newPath(path_layer, wire_type, *path_rule())
         elif opcode == odb.dbWireDecoder.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+            junction, wire_type = junctions[decoder.getJunctionValue()], decoder.getWireType()
+            encoder.newPath(junction, wire_type, *path_rule())
         elif opcode == odb.dbWireDecoder.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()],
-                                 layer(decoder.getLayer()), decoder.getWireType())
+            junction, path_layer = junctions[decoder.getJunctionValue()], layer(decoder.getLayer())
+            wire_type = decoder.getWireType()
+            encoder.newPathShort(junction, path_layer, wire_type, *path_rule())
         elif opcode == odb.dbWireDecoder.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
-                                       layer(decoder.getLayer()), decoder.getWireType())
+            junction, path_layer = junctions[decoder.getJunctionValue()], layer(decoder.getLayer())
+            wire_type = decoder.getWireType()
+            encoder.newPathVirtualWire(junction, path_layer, wire_type, *path_rule())
         elif opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(*point)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint())
         elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(*point)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint_ext())
         elif opcode == odb.dbWireDecoder.VIA:
             junctions[decoder.getJunctionId()] = encoder.addVia(block_via(decoder.getVia()))
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             via = tech.findVia(decoder.getTechVia().getName())
             junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            # The decoder's own rectangle getter takes output arguments,
-            # which Python cannot pass, so the patch comes from the shape
-            patch = odb.dbShape()
-            source_net.getWire().getShape(decoder.getJunctionId(), patch)
-            box = patch.getBox()
-            encoder.addRect(box.xMin() - point[0], box.yMin() - point[1],
-                            box.xMax() - point[0], box.yMax() - point[1])
+            if not patches:
+                raise RuntimeError(f"{source_net.getName()} has more patches than its DEF")
+            encoder.addRect(*patches.pop(0))
         elif opcode == odb.dbWireDecoder.ITERM:
             encoder.addITerm(instance_term(decoder.getITerm()))
         elif opcode == odb.dbWireDecoder.BTERM:
@@ -131,3 +177,5 @@ def copy_wire(source_net, target_net):
             raise RuntimeError(f"wire opcode {opcode} of {source_net.getName()} is not copied")
         opcode = decoder.next()
     encoder.end()
+    if patches:
+        raise RuntimeError(f"{source_net.getName()} has fewer patches than its DEF")
