@@ -7,7 +7,8 @@ of one core. It is delivered as one flat ASAP7 hard block per core, with a
 900 MHz core clock, 14 fakeregfile_64x64 macros, full scan, memory BIST and
 an IEEE 1149.1 TAP. Its supply enters only at package bumps over the block.
 
-This datasheet covers release 1.0, whose hand-off is the ECO layout. The
+This datasheet covers release 1.0, whose hand-off is the ECO layout, and
+release 1.1, which is not yet signed off (section 11). The
 port and register behaviour is specified in the Jejune-UOQ interface
 (doc/interface.rst), which is cited here by section. Measured figures are
 from run 10 (runs/run-10.rst), the release run, unless another run is named.
@@ -574,3 +575,26 @@ Macro power            1.5 mW per macro at peak load, because     Peak power, st
 Package drop           Not modelled. The block's drop starts at   The chip's share of the
                        the bump pads                              drop budget
 =====================  =========================================  ==========================
+
+11 Revisions
+============
+
+Release 1.1 differs from release 1.0 only in the IDCODE version field, as
+given in this table.
+
+=======  ==========  =========================================================
+Release  IDCODE      Hand-off layout
+=======  ==========  =========================================================
+1.0      0x15551001  Timing ECO on the routed block, signed off by run 10
+1.1      0x25551001  Release 1.0's hand-off with a metal-only ECO, not yet
+                     signed off
+=======  ==========  =========================================================
+
+The 1.1 ECO reconnects six pins of five cells in the TAP's data register
+and routes again only the five nets on those pins. It adds, removes, resizes
+and moves no cell, and leaves every port, pin, cell layer and other wire
+of release 1.0 as it is. The abstract, the pins and the port timing of
+section 4 are therefore meant to stay those of release 1.0. The 1.1 views
+have not yet been written, so this is not yet shown by a read-back, and
+the figures of this datasheet remain those of release 1.0.
+

@@ -263,5 +263,10 @@ make sim-tap, 1.1 bench on     FAIL, IDCODE read 0x15551001 after
 the 1.0 netlist                ``trst_n``, expected 0x25551001
 =============================  ============================================
 
-No netlist of release 1.1 was simulated, and the self-checking bench ran
-only its TAP test on release 1.1.
+The sign-off command's bench (all twelve runs of design.json's list) passed
+on the 1.1 RTL with the 1.1 copy of the bench, 17 of 17 items, and CI runs
+it (``make ci-r11``). ``make sim`` passed on the netlist of release 1.1's
+ECO applied to the routed block of run 11 (runs/run-11.rst), with the 1.1
+benches: sim_scan, sim_tap (IDCODE 0x25551001), sim_bist and sim_start.
+The ECO has not yet been applied to release 1.0's own hand-off, so no
+netlist of the 1.1 hand-off has been simulated.

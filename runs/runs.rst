@@ -38,6 +38,10 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
                 make
                 signoff,
                 release
+11     adb6512  routed      16          +34.0     0         +5.9      0      0       6,631
+       ff97f9e  block;
+                1.1 ECO
+                on it
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
 The figures of runs 05 to 10 are sign-off's on the routed block (setup at
@@ -56,3 +60,6 @@ both layouts again once the shift mode timed the scan chains' steps between
 is the release run: ``make signoff`` rebuilt the block and its ECO layout
 from an empty build folder as one command, repeated runs 06 and 08 exactly,
 and the release bars passed on it (runs/run-10.rst).
+Run 11 rebuilt release 1.0 from an empty build folder up to its routed
+block, which repeated run 10 marker for marker, and ran release 1.1's
+metal-only ECO on that block in its place (runs/run-11.rst).

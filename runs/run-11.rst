@@ -1,0 +1,140 @@
+==============================================================
+Run 11: release 1.0 rebuilt to its routed block, and the 1.1 ECO
+==============================================================
+
+Run 11 rebuilt release 1.0 in a fresh clone of commit adb6512, with build/ a
+link to a new, empty folder, by ``make signoff`` with its defaults
+(NUM_CORES=8). It was stopped by hand when the routed block was complete
+and the release 1.0 ECO stage had just begun, because on this machine that
+stage would have ended only about three hours later, too late for this
+session. Release 1.1's ECO stage then ran on the rebuilt routed block in
+place of release 1.0's hand-off, and was judged by the sign-off command.
+
+1 Release 1.0 rebuild
+=====================
+
+Every stage up to the routed block repeated run 10 and runs 06 and 07. The
+detailed router's marker counts were the same after each pass. The table
+gives the stage times of this run against run 10. This machine took about
+twice as long, so a whole ``make signoff`` of release 1.1 would take about
+8 h 30 min here.
+
+=================  ==========  =========  ================================
+Stage              Run 10      Run 11     Result in run 11
+=================  ==========  =========  ================================
+Synthesis          2 min       4 min
+Placement          8 min       15 min
+Clock tree         12 min      23 min
+Global route       18 min      37 min     no overflow
+Detailed route     116 min     256 min    16,779, 2,207, 1,726, 105, 33,
+                                          13, 13, 0 markers
+Final report, GDS  119 min     261 min    setup +34.0 ps SS, hold +5.9 ps
+                                          FF, as the ECO stage reads them
+Release 1.0 ECO    227 min     stopped
+=================  ==========  =========  ================================
+
+The routed block of run 10 was not kept, so its files could not be
+compared byte for byte. The checksums of this run's files are recorded
+here for later rebuilds:
+
+=======================  ================================================================
+File (variant base)      SHA-256
+=======================  ================================================================
+1_2_yosys.v              2d82ff85ea819375d55a76112a252ab80a345cdc58ebd8ea97a770270ee82052
+6_final.def              b91208ef26280d7760082442f1cf892b9cf8a0abe2969b974499b45c17a64181
+6_final.v                86a125f99f127143f1328446eb9452533a8ca4b150812f0446fbf918ca339ebf
+=======================  ================================================================
+
+2 Release 1.1 ECO on the routed block
+=====================================
+
+flow/eco_r11.py found the data register's flops ``u_tap.dr_q[28]`` to
+``[30]`` by name and their capture cells through their D pins, and
+checked each cell's function by its master and connections before the
+edit. The netlist of the register is given in this table (QN carries each
+bit's complement).
+
+===========  =======  ===============================================
+Cell         Master   Function in release 1.0
+===========  =======  ===============================================
+_75925_      OAI22    D of bit 29: holds q29, shifts q30, captures 0
+_75930_      AO21     D of bit 28, with the two cells below: holds
+                      q28, shifts q29, captures 1
+_75927_      AOI21    shift and capture term of bit 28, from ~q29
+_75929_      NOR2     hold term of bit 28, from ~q28
+===========  =======  ===============================================
+
+Version 2 needs bit 29 to capture 1 and bit 28 to capture 0, so the
+capture-1 cone moves up one bit and the capture-0 cell moves down. No cell
+is added: six pins are reconnected.
+
+==================  ===============  ===============
+Pin                 Release 1.0      Release 1.1
+==================  ===============  ===============
+_75927_/A1          ~q29 (_00385_)   ~q30 (_00386_)
+_75929_/A           ~q28 (_00384_)   ~q29 (_00385_)
+_75925_/A1          ~q29 (_00385_)   ~q28 (_00384_)
+_75925_/B2          ~q30 (_00386_)   ~q29 (_00385_)
+dr_q[28]/D          _05926_          _05925_
+dr_q[29]/D          _05925_          _05926_
+==================  ===============  ===============
+
+The five nets on those pins lost their wires. The other 49,765 signal nets
+were written as special nets, with their wires as special wiring, into a
+DEF for a scratch session (flow/eco_route.tcl), where the router routes
+only the five and cannot move the held wires. The router finished in 17 s
+with 0 markers. flow/eco_merge.py copied the five routes into the edited
+database and wrote its DEF back to compare them with the router's.
+
+The stage took 7 min 51 s on 7 threads beside a sign-off run and a
+rebuild: 26 s for the edit, 43 s for routing, 58 s for the merge, and the
+rest for the final report and the GDS. Its first run took 4 min 54 s,
+but its merge took each patch of the five routes as an empty box at the
+origin. The wire's shape getter returns nothing for a patch, and Python
+cannot call the decoder's rectangle getter. Sign-off's LVS item gds/wires
+failed on it (5 shapes of the database missing from the GDS, all at
+0, 0). The merge now takes each net's patches from the router's DEF in
+order, and it stops unless the copied routes write the same DEF text as
+the router's.
+
+The ECO was judged by the sign-off command against the routed block, with
+the uoq_r11.toml settings but the routed block as [frozen] start (a trial
+configuration kept in build/, not committed).
+
+The sign-off of that trial configuration passed 30 checks in 32 min on 8
+threads: every check of a full run but record, which failed only because
+runs/signoff.csv has no row for the trial's name. Antenna, levels and
+faults were not applicable. The main figures are given in this table
+against the routed block's recorded ones (runs/signoff.csv, name uoq).
+
+========================  ===============  ================
+Figure                    Routed block     1.1 ECO on it
+========================  ===============  ================
+cells_added               --               0
+cells_removed             --               0
+cells_resized             --               0
+cells_moved               --               0
+nets_rerouted             --               5
+setup_slack_ns            0.034027         0.034027
+hold_slack_ns             0.005913         0.005913
+drc_violations            0                0
+power_mw                  43.3427          43.3427
+wire_length_um            409603           409607
+========================  ===============  ================
+
+The frozen check kept ports, clock tree, placement, pins, pin order,
+outline and base layers. Equivalence with the resynthesized 1.1 RTL and
+the rtl check against the 1.1 RTL passed, as did LVS and DRC on the new
+GDS. On the same netlist ``make sim`` with the 1.1 benches passed
+sim_scan, sim_tap (IDCODE 0x25551001 after ``trst_n`` and a TMS reset),
+sim_bist and sim_start, and ``make check-floorplan`` passed its 13 checks.
+``make eco-r11-bad`` ran the edit on the ECO's own result, and the edit
+stopped as it must: ``_75930_ is AO21x1_ASAP7_75t_R, expected OAI22``.
+
+3 Release 1.1 run
+=================
+
+The release run of release 1.1 (``make signoff`` in a fresh clone of one
+commit with an empty build folder) began at commit ff97f9e. At about
+8 h 30 min on this machine it cannot end within one session, so it was
+still in its first stages when the session ended.

@@ -19,6 +19,59 @@ and the seven supply bumps. Most synthesized cells carry no unit in their
 names, so each takes the unit of most of its neighbours on small nets. It
 is drawn by `make picture` from the final database.
 
+## Release 1.1, not yet signed off
+
+Release 1.1 changes the IDCODE version field from 1 to 2 (0x25551001), so
+that a tester can tell it from release 1.0 (doc/interface.rst, 4.1). It is
+made as a metal-only ECO on release 1.0's hand-off layout, and is not yet
+signed off.
+
+- The change is a patch, eco/r11/rtl.patch, which `make r11-source` applies
+  to a copy of the RTL in build/eco/r11. The RTL, benches and flow of
+  release 1.0 stay as they are, so that `HANDOFF=eco` still rebuilds
+  release 1.0. eco/r11/bench.patch makes the copies of the bench and the
+  netlist simulations expect the new code. `make sim-revision-bad` shows
+  that each release's TAP test fails on the other release's RTL.
+- The ECO stage (`make r11`, flow/eco_r11.py) finds the TAP data
+  register's flops by name and their capture cells through their D pins,
+  checks each cell's function, and reconnects six pins of five existing
+  cells. It adds, removes, resizes and moves no cell. Only the five nets on
+  those pins are routed again, in a scratch copy where every other net is
+  held as special wiring (flow/eco_route.tcl), and the routes are copied
+  back (flow/eco_merge.py). `make eco-r11-bad` shows that the edit refuses
+  its own result.
+- signoff/uoq_r11.toml judges the 1.1 hand-off against the 1.1 RTL, with
+  release 1.0's hand-off as its [frozen] start, keeping ports, clock tree,
+  placement, pins, pin order, outline and base layers, and goals of no
+  cell added, removed, resized or moved and at most five nets rerouted.
+
+Run 11 (runs/run-11.rst) rebuilt release 1.0 up to its routed block, which
+repeated run 10's router marker counts pass for pass. On that routed block,
+standing in for release 1.0's hand-off, the ECO stage took 7 min 51 s, its
+router 17 s with 0 markers. The sign-off command judged it with the 1.1
+settings and the routed block as start: 30 checks passed, among them
+frozen (0 cells added, removed, resized or moved, 5 nets rerouted),
+equivalence with the 1.1 RTL, DRC and LVS, with setup and hold equal to
+the routed block's (+34.0 ps at SS, +5.9 ps at FF). Only record failed,
+because that trial configuration has no recorded figures. The scan, TAP
+(0x25551001), BIST and start-up simulations passed on its netlist.
+
+Open:
+
+- The release run: one `make signoff` of release 1.1 in a fresh clone, then
+  `make release`, `make check-views`, `make sim` and `make picture` on it.
+  This machine took about twice run 10's stage times, so the run takes
+  about 8 h 30 min and cannot end in one session. It began at commit
+  ff97f9e.
+- The ECO has not yet run on release 1.0's own hand-off, only on the routed
+  block, and the 1.1 views have not been written.
+- Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
+  is. Whether the routing of the 1.1 ECO could replace it is being tried
+  (`make eco-trial`: release 1.0's repair as eco.tcl makes it, with its
+  213 changed nets routed around the routed block's held wires). Its first
+  router pass left 386 markers, against 16,741 for the full reroute, and
+  the trial had not ended when this was written.
+
 ## Release 1.0
 
 Release 1.0 is commit 27dca32, signed off by run 10 (runs/run-10.rst). In
@@ -66,10 +119,10 @@ Open or weak:
   kit's sequential Liberty copied without the clock gates' `when`
   condition (flow/seq_lib.tcl), and the Liberty models carry VDD and VSS as
   plain pins (doc/integration.rst, 9).
-- A comment in flow/floorplan.mk gives 18,663 um2 of free core where
-  doc/floorplan.rst gives 18,672 um2, which counts only the keep-out's part
-  inside the core. Both give 48.0%. The file is a stage input, so it was
-  left as it is for the release.
+- A comment in flow/floorplan.mk gave 18,663 um2 of free core where
+  doc/floorplan.rst gives 18,672 um2. Release 1.1's commits correct the
+  comment. It is a stage input, so a build from those commits runs again
+  from the floorplan.
 - 3 of 30 mutants and 3 of 20 control mutants survive; doc/verification.rst
   (2.1) works each through.
 
@@ -137,8 +190,10 @@ Coverage (every line and branch) and mutants passed in the same sign-off:
 
 The project needs the installed `signoff` command, which is its sign-off,
 with OpenROAD and the OpenROAD flow scripts ($FLOW_HOME, platform asap7),
-Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. Only
-SIGNOFF PASS from `signoff run signoff/uoq.toml` is a sign-off.
+Yosys with read_slang, Verilator, Icarus Verilog, KLayout, patch and
+Python 3. Only SIGNOFF PASS from `signoff run` on a hand-off's configuration
+is a sign-off: signoff/uoq_eco.toml for release 1.0 and signoff/uoq_r11.toml
+for release 1.1.
 
 ## Commands
 
@@ -154,18 +209,27 @@ database and the floorplan check on a bad input. Other targets:
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
 | make final | clock tree, routing, fill, final report and GDS |
-| make eco | ECO on the routed block: hold and slew repair on its extracted parasitics, then routing again |
-| make views | hand-off views of the ECO layout, with the drop report at 1.25 x peak load |
+| make eco | release 1.0's ECO on the routed block: hold and slew repair on its extracted parasitics, then routing again |
+| make r11-source | release 1.1's RTL, benches and models: a copy with eco/r11's patches applied |
+| make synth_r11 | release 1.1's RTL synthesized, for the sign-off's equivalence check |
+| make r11 | release 1.1's metal-only ECO on release 1.0's hand-off |
+| make eco-r11-bad | the same edit on its own result, expected to fail |
+| make eco-trial | trial: release 1.0's repair with only its changed nets routed again |
+| make sim-revision-bad | each release's TAP test on the other release's RTL, expected to fail |
+| make views | hand-off views, with the drop report at 1.25 x peak load |
 | make check-views | each view read back by KLayout, OpenROAD or OpenSTA, one PASS or FAIL line a view |
 | make check-views-bad | the same check on an abstract with a pin left out and an obstruction over the keep-out, expected to fail |
 | make release | the sign-off command with the release bars (`--release`) on the hand-off |
 | make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
-| make signoff | everything to GDS and through the ECO, then the sign-off command, the views, their check and the project's checks (HANDOFF=base stops at the routed block) |
+| make signoff | everything to GDS and through both ECOs, then the sign-off command, the views, their check and the project's checks on release 1.1 (HANDOFF=eco stops at release 1.0, HANDOFF=base at the routed block) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`.ci/run`, which runs `make -j2 ci`) passed in 8 min 42 s in a fresh
-clone with an empty HOME at commit 6991dcb, with the default thread counts
-(NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command).
+CI (`.ci/run`, which runs `make -j2 ci`) passed in 24 min 19 s in a fresh
+clone with an empty HOME at commit ff97f9e, with the default thread counts
+(NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command), at low
+priority beside a sign-off run and a rebuild on a machine about half as
+fast as run 10's. At commit 6991dcb, alone on the faster machine, it took
+8 min 42 s.
