@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run 11: release 1.0 rebuilt to its routed block, and the 1.1 ECO
-==============================================================
+================================================================
 
 Run 11 rebuilt release 1.0 in a fresh clone of commit adb6512, with build/ a
 link to a new, empty folder, by ``make signoff`` with its defaults
