@@ -594,7 +594,10 @@ The 1.1 ECO reconnects six pins of five cells in the TAP's data register
 and routes again only the five nets on those pins. It adds, removes, resizes
 and moves no cell, and leaves every port, pin, cell layer and other wire
 of release 1.0 as it is. The abstract, the pins and the port timing of
-section 4 are therefore meant to stay those of release 1.0. The 1.1 views
-have not yet been written, so this is not yet shown by a read-back, and
-the figures of this datasheet remain those of release 1.0.
+section 4 therefore stay those of release 1.0. This was shown on the same
+ECO applied to the routed block (runs/run-11.rst): the abstract and the
+constraints were byte for byte those of the routed block, and the timing
+models differed only on the TAP pins, by at most 0.036 ps. The views of
+the 1.1 hand-off itself have not yet been written, and the figures of this
+datasheet remain those of release 1.0.
 

@@ -131,6 +131,14 @@ sim_bist and sim_start, and ``make check-floorplan`` passed its 13 checks.
 ``make eco-r11-bad`` ran the edit on the ECO's own result, and the edit
 stopped as it must: ``_75930_ is AO21x1_ASAP7_75t_R, expected OAI22``.
 
+``make views`` wrote the hand-off views of the routed block and of the
+1.1 ECO on it, each in its own folder. The abstract (uoq.lef) and the
+constraints of the three modes are byte for byte the same. The timing
+models differ only in arcs of the TAP pins (``tck``, ``trst_n``,
+``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``), by at most 0.036 ps
+at SS and 0.014 ps at FF, because the five rerouted nets load the ``tck``
+domain slightly differently. ``make check-views`` was not run on them.
+
 3 Release 1.1 run
 =================
 

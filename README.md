@@ -64,7 +64,9 @@ Open:
   about 8 h 30 min and cannot end in one session. It began at commit
   ff97f9e.
 - The ECO has not yet run on release 1.0's own hand-off, only on the routed
-  block, and the 1.1 views have not been written.
+  block. On that block its views kept the abstract and the constraints
+  byte for byte, and the timing models moved by at most 0.036 ps on the
+  TAP pins. The views of the 1.1 hand-off have not been written.
 - Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
   is. Whether the routing of the 1.1 ECO could replace it is being tried
   (`make eco-trial`: release 1.0's repair as eco.tcl makes it, with its
