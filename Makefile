@@ -222,7 +222,12 @@ eco-r11-bad: $(STAMPS)/r11.done
 TRIAL_RESULTS := $(WORK)/results/asap7/uoq/eco_trial
 TRIAL_SCRATCH := $(WORK)/objects/asap7/uoq/eco_trial/eco
 TRIAL_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial run \
-                   UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH)
+                   UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH) \
+                   UOQ_ECO_FREE='$(TRIAL_FREE)'
+
+# The first try left two shorts on M2, each between a new net and a held
+# neighbour, which the second try routes again as well
+TRIAL_FREE ?= _01636_ _02139_
 
 .PHONY: eco-trial
 eco-trial: $(STAMPS)/final.done

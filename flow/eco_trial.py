@@ -39,15 +39,21 @@ def pins(net):
 # Wires of the routed block
 # ============================================================================
 
+# Nets named in UOQ_ECO_FREE are routed again too, such as a held
+# neighbour that the router could not pass in an earlier try
+free = set(os.environ.get("UOQ_ECO_FREE", "").split())
+
 changed = []
 kept = 0
 for net in block.getNets():
     if net.isSpecial():
         continue
     base = routed_block.findNet(net.getName())
-    if base is not None and base.getWire() is not None and pins(base) == pins(net):
-        copy_wire(base, net, routes[net.getName()]["rects"])
-        kept += 1
+    if net.getName() not in free and base is not None and pins(base) == pins(net):
+        # An unchanged net without a wire, such as an unread input, stays so
+        if base.getWire() is not None:
+            copy_wire(base, net, routes[net.getName()]["rects"])
+            kept += 1
     else:
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
