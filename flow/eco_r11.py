@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_wires import hold_nets
+from eco_wires import def_routes, hold_nets
 
 source = os.environ["UOQ_ECO_SOURCE"]
 scratch = os.environ["UOQ_ECO_SCRATCH"]
@@ -140,6 +140,7 @@ with open(f"{scratch}/changed_nets.txt", "w") as changed_file:
     changed_file.write("\n".join(changed) + "\n")
 design.evalTclString(f"write_db {scratch}/edited.odb")
 
-held = hold_nets(block, set(changed))
+routes = def_routes(f"{source}/6_final.def", {net.getName() for net in block.getNets()})
+held = hold_nets(block, set(changed), routes)
 design.evalTclString(f"write_def {scratch}/held.def")
 print(f"ECO r11: {len(changed)} nets to route ({' '.join(changed)}), {held} nets held")

@@ -63,6 +63,6 @@ with open(f"{scratch}/changed_nets.txt", "w") as changed_file:
     changed_file.write("\n".join(changed) + "\n")
 design.evalTclString(f"write_db {scratch}/edited.odb")
 
-held = hold_nets(block, set(changed))
+held = hold_nets(block, set(changed), routes)
 design.evalTclString(f"write_def {scratch}/held.def")
 print(f"ECO trial: {kept} nets keep the routed block's wires, {len(changed)} to route, {held} held")

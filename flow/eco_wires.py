@@ -46,14 +46,19 @@ def routed_signal_nets(block):
 # every net that must keep its wires becomes a special net whose wires are
 # special wires of the same shapes. The router then sees them as fixed.
 # Their old route guides would point it at nets that it no longer routes.
-def hold_nets(block, free_names):
+# The wire path iterator leaves out the router's patches, so they come from
+# the DEF of the same layout (def_routes), or the router would not see them.
+def hold_nets(block, free_names, routes):
     held = 0
+    tech = block.getTech()
     for net in routed_signal_nets(block):
         if net.getName() in free_names:
             continue
         special_wire = odb.dbSWire_create(net, "ROUTED")
         for kind, item, *place in wire_shapes(net.getWire()):
             odb.dbSBox_create(special_wire, item, *place, "NONE")
+        for layer, *box in routes.get(net.getName(), {}).get("patches", []):
+            odb.dbSBox_create(special_wire, tech.findLayer(layer), *box, "NONE")
         net.clearGuides()
         net.setSpecial()
         odb.dbWire_destroy(net.getWire())
@@ -85,14 +90,20 @@ def def_routes(def_path, names):
             if words[0] == "-":
                 net_name = words[1] if words[1] in names else None
                 if net_name is not None:
-                    routes[net_name] = {"text": [], "rects": []}
+                    routes[net_name] = {"text": [], "rects": [], "patches": []}
             if net_name is None:
                 continue
             if words[0] in ("+", "NEW") and ("ROUTED" in words or words[0] == "NEW"):
                 routes[net_name]["text"].append(" ".join(words).rstrip(" ;"))
             if "RECT" in words:
                 at = words.index("RECT")
-                routes[net_name]["rects"].append(tuple(int(word) for word in words[at + 2:at + 6]))
+                rect = tuple(int(word) for word in words[at + 2:at + 6])
+                routes[net_name]["rects"].append(rect)
+                layer_at = words.index("NEW" if words[0] == "NEW" else "ROUTED") + 1
+                point_at = words.index("(", layer_at)
+                x, y = int(words[point_at + 1]), int(words[point_at + 2])
+                routes[net_name]["patches"].append((words[layer_at], x + rect[0], y + rect[1],
+                                                    x + rect[2], y + rect[3]))
             if words[-1] == ";":
                 net_name = None
     return routes

@@ -139,7 +139,63 @@ models differ only in arcs of the TAP pins (``tck``, ``trst_n``,
 at SS and 0.014 ps at FF, because the five rerouted nets load the ``tck``
 domain slightly differently. ``make check-views`` was not run on them.
 
-3 Release 1.1 run
+3 Trial: release 1.0's ECO with only its changed nets routed
+============================================================
+
+``make eco-trial`` runs release 1.0's eco.tcl unchanged up to its detailed
+routing on the rebuilt routed block. It made the same repair as run 10 (94
+cells added or resized, 187 nets changed). The routed block's wires then go
+back on every net whose pins did not change, and only the others are routed
+around them, in the same way as the 1.1 ECO.
+
+===================  =============================  ============================
+Try                  Nets routed, 49,675 to 49,677  Router
+                     held
+===================  =============================  ============================
+1                    213, among them 26 unread      64 passes in 46 min, 386 to
+                     inputs with no wire            2 markers: two M2 shorts,
+                                                    each between a new net and a
+                                                    held neighbour (_01636_,
+                                                    _02139_)
+2                    the same and those two         6 passes (405, 41, 20, 6, 6,
+                     neighbours                     0 markers)
+===================  =============================  ============================
+
+The second try's merge stopped on the unread inputs, which have no wire to
+copy. The trial now leaves an unchanged net without a wire as it is. The
+merge and the final report were finished by hand on the second try's
+routes (189 nets), and the sign-off command judged the result with
+uoq_eco.toml (frozen, slack, LVS and DRC only). The table compares it with
+release 1.0's full reroute (run 10).
+
+==========================  ==================  ====================
+Figure                      Full reroute        Changed nets only
+                            (release 1.0)       (trial, try 2)
+==========================  ==================  ====================
+Router                      1 h 41 min, 7       6 passes on 7
+                            passes (run 10)     threads
+Setup, func, SS             +29.5 ps            +34.3 ps
+Hold, every mode, FF        +8.7 ps             +10.0 ps
+Hold, every mode, SS        +28.1 ps            +27.2 ps
+frozen                      pass                pass
+LVS                         pass                pass
+DRC                         pass                fail, 20 errors
+==========================  ==================  ====================
+
+Routed around the old wires, the repair keeps the routed block's setup
+slack, and hold at FF reaches the flow's 10 ps aim, which the full reroute
+missed by 1.3 ps. But the trial failed DRC with 20 errors that stock
+blocks do not have: 16 of M3.S.6 and 2 of M2.S.6 (corner-to-corner
+spacing, 20 nm) and 2 of M4.S.2 (40 nm). The held wires in the router's
+scratch copy lacked the router's patches, because the wire path iterator
+leaves them out, so the new routes were placed against wires that the
+router did not see in full. The held wiring now takes each held net's
+patches from the source layout's DEF. With that change the 1.1 ECO on the
+routed block was run again and routed its five nets with 0 markers. The
+trial was not run again with it, so whether the changed-nets routing
+passes DRC on release 1.0's repair is open.
+
+4 Release 1.1 run
 =================
 
 The release run of release 1.1 (``make signoff`` in a fresh clone of one

@@ -68,11 +68,15 @@ Open:
   byte for byte, and the timing models moved by at most 0.036 ps on the
   TAP pins. The views of the 1.1 hand-off have not been written.
 - Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
-  is. Whether the routing of the 1.1 ECO could replace it is being tried
-  (`make eco-trial`: release 1.0's repair as eco.tcl makes it, with its
-  213 changed nets routed around the routed block's held wires). Its first
-  router pass left 386 markers, against 16,741 for the full reroute, and
-  the trial had not ended when this was written.
+  is. Whether the routing of the 1.1 ECO could replace it is not yet
+  shown. In a trial (`make eco-trial`, runs/run-11.rst) release 1.0's
+  repair, with only its changed nets and two held neighbours routed again,
+  reached 0 router markers in six passes. It kept the routed block's setup
+  (+34.3 ps against +29.5 ps after the full reroute), and hold at FF
+  reached +10.0 ps against +8.7 ps. frozen, slack and LVS passed, but DRC
+  failed with 20 spacing errors. The held wires had lacked the router's
+  patches, which the flow now adds. The trial was not run again with that
+  change.
 
 ## Release 1.0
 
