@@ -97,9 +97,9 @@ failed on it (5 shapes of the database missing from the GDS, all at
 order, and it stops unless the copied routes write the same DEF text as
 the router's.
 
-The ECO was judged by the sign-off command against the routed block, with
-the uoq_r11.toml settings but the routed block as [frozen] start (a trial
-configuration kept in build/, not committed).
+The ECO of commit ff97f9e was judged by the sign-off command against the
+routed block, with the uoq_r11.toml settings but the routed block as
+[frozen] start (a trial configuration kept in build/, not committed).
 
 The sign-off of that trial configuration passed 30 checks in 32 min on 8
 threads: every check of a full run but record, which failed only because
@@ -200,5 +200,7 @@ passes DRC on release 1.0's repair is open.
 
 The release run of release 1.1 (``make signoff`` in a fresh clone of one
 commit with an empty build folder) began at commit ff97f9e. At about
-8 h 30 min on this machine it cannot end within one session, so it was
-still in its first stages when the session ended.
+8 h 30 min on this machine it cannot end within one session, and it was
+in detailed routing when the session ended. That commit's ECO stage holds
+the old wires without their patches (section 3), so the release run must
+start again from a later commit.

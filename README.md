@@ -61,8 +61,9 @@ Open:
 - The release run: one `make signoff` of release 1.1 in a fresh clone, then
   `make release`, `make check-views`, `make sim` and `make picture` on it.
   This machine took about twice run 10's stage times, so the run takes
-  about 8 h 30 min and cannot end in one session. It began at commit
-  ff97f9e.
+  about 8 h 30 min and cannot end in one session. One began at commit
+  ff97f9e, before the held wiring took the router's patches, so it must
+  start again from a later commit.
 - The ECO has not yet run on release 1.0's own hand-off, only on the routed
   block. On that block its views kept the abstract and the constraints
   byte for byte, and the timing models moved by at most 0.036 ps on the
