@@ -190,10 +190,14 @@ spacing, 20 nm) and 2 of M4.S.2 (40 nm). The held wires in the router's
 scratch copy lacked the router's patches, because the wire path iterator
 leaves them out, so the new routes were placed against wires that the
 router did not see in full. The held wiring now takes each held net's
-patches from the source layout's DEF. With that change the 1.1 ECO on the
-routed block was run again and routed its five nets with 0 markers. The
-trial was not run again with it, so whether the changed-nets routing
-passes DRC on release 1.0's repair is open.
+patches from the source layout's DEF. With that change (commit 2512ed2)
+the 1.1 ECO on the routed block was run again: it routed its five nets
+with 0 markers in 7 min 44 s, and the sign-off command, run on it with
+only frozen, LVS, DRC and goals, passed frozen (0 cells added, removed,
+resized or moved, 5 nets rerouted), LVS and DRC (0 errors). goals failed
+only because the left-out checks measure the figures that its goals
+bound. The trial was not run again with the change, so whether the
+changed-nets routing passes DRC on release 1.0's repair is open.
 
 4 Release 1.1 run
 =================

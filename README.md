@@ -76,8 +76,9 @@ Open:
   (+34.3 ps against +29.5 ps after the full reroute), and hold at FF
   reached +10.0 ps against +8.7 ps. frozen, slack and LVS passed, but DRC
   failed with 20 spacing errors. The held wires had lacked the router's
-  patches, which the flow now adds. The trial was not run again with that
-  change.
+  patches, which the flow now adds. The 1.1 ECO on the routed block, run
+  again with them, passed frozen, LVS and DRC (0 errors). The trial was
+  not run again with that change.
 
 ## Release 1.0
 
