@@ -466,10 +466,15 @@ include tests/sim.mk
 # any of them did.
 SIGNOFF_CORES ?= 8
 
+# A configuration's first sign-off writes its figures into runs/signoff.csv
+# (SIGNOFF_FLAGS=--record); every later one compares them
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \

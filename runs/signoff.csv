@@ -39,3 +39,11 @@ uoq_eco,setup_slack_ns,0.029536
 uoq_eco,synth_cells,44677
 uoq_eco,timed_endpoints,37456
 uoq_eco,wire_length_um,409507
+uoq_r11,bench_byte_to_window_cycles,6
+uoq_r11,bench_cycles,1370
+uoq_r11,bench_power_from_ns,502.5
+uoq_r11,bench_power_to_ns,723.6
+uoq_r11,bench_uop_to_slot_cycles,5
+uoq_r11,bench_uops_per_kcycle_1t,4000
+uoq_r11,bench_uops_per_kcycle_2t,6000
+uoq_r11,synth_cells,44655
