@@ -46,4 +46,16 @@ uoq_r11,bench_power_to_ns,723.6
 uoq_r11,bench_uop_to_slot_cycles,5
 uoq_r11,bench_uops_per_kcycle_1t,4000
 uoq_r11,bench_uops_per_kcycle_2t,6000
+uoq_r11,cell_area_um2,6638.23
+uoq_r11,core_area_um2,20273.6
+uoq_r11,die_area_um2,20930.6
+uoq_r11,excepted_endpoints,1082
+uoq_r11,exceptions,21
+uoq_r11,hold_slack_ns,0.008722
+uoq_r11,max_delays_ns,11.111
+uoq_r11,period_ns,1.111
+uoq_r11,power_mw,43.3501
+uoq_r11,setup_slack_ns,0.029536
 uoq_r11,synth_cells,44655
+uoq_r11,timed_endpoints,37456
+uoq_r11,wire_length_um,409511
