@@ -586,18 +586,27 @@ given in this table.
 Release  IDCODE      Hand-off layout
 =======  ==========  =========================================================
 1.0      0x15551001  Timing ECO on the routed block, signed off by run 10
-1.1      0x25551001  Release 1.0's hand-off with a metal-only ECO, not yet
-                     signed off
+1.1      0x25551001  Release 1.0's hand-off with a metal-only ECO, signed
+                     off by run 12
 =======  ==========  =========================================================
 
 The 1.1 ECO reconnects six pins of five cells in the TAP's data register
 and routes again only the five nets on those pins. It adds, removes, resizes
 and moves no cell, and leaves every port, pin, cell layer and other wire
-of release 1.0 as it is. The abstract, the pins and the port timing of
-section 4 therefore stay those of release 1.0. This was shown on the same
-ECO applied to the routed block (runs/run-11.rst): the abstract and the
-constraints were byte for byte those of the routed block, and the timing
-models differed only on the TAP pins, by at most 0.036 ps. The views of
-the 1.1 hand-off itself have not yet been written, and the figures of this
-datasheet remain those of release 1.0.
+of release 1.0 as it is. Run 12 (runs/run-12.rst, section 4) wrote the
+views of both releases from the same rebuild and compared them:
 
+- the abstract (uoq.lef), the constraints of the three modes and the bump
+  view are byte for byte the same, so the outline, keep-out, pins and
+  their order of sections 1 to 3 stand for release 1.1;
+- the timing models differ only on the TAP pins (``tck``, ``trst_n``,
+  ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``), by at most
+  0.054 ps at SS and 0.020 ps at FF, which leaves the port budgets of
+  section 4 as they are;
+- the netlist differs only in the six pins, and the parasitics in the
+  five nets and their neighbours' coupling;
+- the sign-off figures (timing, power, drop, clock tree) are release
+  1.0's, so the other figures of this datasheet hold for both releases.
+
+An integrator who holds release 1.0's views replaces the GDS, netlist,
+SPEF and timing models and keeps the rest.

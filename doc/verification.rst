@@ -268,5 +268,9 @@ on the 1.1 RTL with the 1.1 copy of the bench, 17 of 17 items, and CI runs
 it (``make ci-r11``). ``make sim`` passed on the netlist of release 1.1's
 ECO applied to the routed block of run 11 (runs/run-11.rst), with the 1.1
 benches: sim_scan, sim_tap (IDCODE 0x25551001), sim_bist and sim_start.
-The ECO has not yet been applied to release 1.0's own hand-off, so no
-netlist of the 1.1 hand-off has been simulated.
+In run 12 (runs/run-12.rst) the same four simulations passed on the
+netlist of the 1.1 hand-off, the ECO applied to release 1.0's rebuilt
+hand-off, and the sign-off command's bench, coverage, mutants and
+gate-level simulation passed on it with the 1.1 bench (SIGNOFF PASS
+uoq_r11). The mutant figures are release 1.0's: 27 of 30 and 17 of 20
+control mutants caught, with the same three survivors of each (2.1).

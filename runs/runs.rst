@@ -42,6 +42,15 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
        ff97f9e  block;
                 1.1 ECO
                 on it
+12     adb6512  1.0 ECO     16          +29.5     0         +8.7      0      0       6,638
+       9d1a47e  rebuilt;
+                1.1 ECO,
+                sign-off,
+                release
+13     9d1a47e  1.1         16          +34.0     0         +5.9      0      --      6,631
+                release
+                run, under
+                way
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
 The figures of runs 05 to 10 are sign-off's on the routed block (setup at
@@ -63,3 +72,10 @@ and the release bars passed on it (runs/run-10.rst).
 Run 11 rebuilt release 1.0 from an empty build folder up to its routed
 block, which repeated run 10 marker for marker, and ran release 1.1's
 metal-only ECO on that block in its place (runs/run-11.rst).
+Run 12 ran release 1.0's ECO stage on run 11's routed block, which
+repeated run 10 marker for marker and matched its 22 recorded figures, made
+release 1.1 on it by the metal-only ECO, and signed it off with the
+release bars (runs/run-12.rst). Run 13, the release run of release 1.1
+from an empty build folder, was in release 1.0's ECO stage when its record
+was last written; its figures so far are the routed block's
+(runs/run-13.rst).

@@ -11,20 +11,24 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the hand-off layout, the ECO layout of release 1.0
-(runs/run-10.rst, the same as run 08's), with the standard cells coloured
-by unit, the byte-queue macro pairs in the north band and the micro-op bank pairs below them, each
-marked by queue, thread and bank, the PLL keep-out at the south-east corner
-and the seven supply bumps. Most synthesized cells carry no unit in their
-names, so each takes the unit of most of its neighbours on small nets. It
-is drawn by `make picture` from the final database.
+The picture shows the hand-off layout of release 1.1 (runs/run-12.rst),
+with the standard cells coloured by unit, the byte-queue macro pairs in
+the north band and the micro-op bank pairs below them, each marked by
+queue, thread and bank, the PLL keep-out at the south-east corner and the
+seven supply bumps. It shows no signal wires, so it is byte for byte the
+picture of release 1.0 (runs/run-10.rst), whose cells release 1.1 keeps.
+Most synthesized cells carry no unit in their names, so each takes the
+unit of most of its neighbours on small nets. It is drawn by `make
+picture` from the final database.
 
-## Release 1.1, not yet signed off
+## Release 1.1, signed off; its release run is open
 
 Release 1.1 changes the IDCODE version field from 1 to 2 (0x25551001), so
 that a tester can tell it from release 1.0 (doc/interface.rst, 4.1). It is
-made as a metal-only ECO on release 1.0's hand-off layout, and is not yet
-signed off.
+made as a metal-only ECO on release 1.0's hand-off layout. Run 12
+(runs/run-12.rst) signed it off from the files of commit 9d1a47e; commit
+bb9022f adds its figures to runs/signoff.csv. Its release run, a clean
+`make signoff` of 9d1a47e, is not yet complete (run 13, below).
 
 - The change is a patch, eco/r11/rtl.patch, which `make r11-source` applies
   to a copy of the RTL in build/eco/r11. The RTL, benches and flow of
@@ -45,29 +49,43 @@ signed off.
   placement, pins, pin order, outline and base layers, and goals of no
   cell added, removed, resized or moved and at most five nets rerouted.
 
-Run 11 (runs/run-11.rst) rebuilt release 1.0 up to its routed block, which
-repeated run 10's router marker counts pass for pass. On that routed block,
-standing in for release 1.0's hand-off, the ECO stage took 7 min 51 s, its
-router 17 s with 0 markers. The sign-off command judged it with the 1.1
-settings and the routed block as start: 30 checks passed, among them
-frozen (0 cells added, removed, resized or moved, 5 nets rerouted),
-equivalence with the 1.1 RTL, DRC and LVS, with setup and hold equal to
-the routed block's (+34.0 ps at SS, +5.9 ps at FF). Only record failed,
-because that trial configuration has no recorded figures. The scan, TAP
-(0x25551001), BIST and start-up simulations passed on its netlist.
+Closed in run 12:
+
+- Release 1.0 rebuilds. Its ECO stage, run on run 11's rebuilt routed
+  block, made the same repair as run 10 (94 cells) and repeated its router
+  marker counts pass for pass (16,741 to 0 in seven passes). The sign-off
+  command found all 22 recorded figures of release 1.0 equal.
+- On that hand-off the 1.1 ECO stage took 6 min 24 s, of which the router
+  took 16 s, with 0 markers.
+- `signoff run signoff/uoq_r11.toml -D variant=r11` ended with SIGNOFF
+  PASS uoq_r11 (30 checks passed) in func, shift and mbist at SS, TT and
+  FF: frozen with 0 cells added, removed, resized or moved and 5 nets
+  rerouted, equivalence with the 1.1 RTL, LVS, DRC with 0 errors. Every
+  figure equals release 1.0's but the synthesis cell count of the 1.1 RTL
+  (44,655 against 44,677) and the wire length (+4 um).
+- `make release` (the release bars) ended with SIGNOFF PASS uoq_r11 at
+  commit bb9022f: 31 checks passed, among them lock and record, with
+  every figure equal to the recorded ones.
+- The scan, TAP (IDCODE 0x25551001), BIST and four-state start-up
+  simulations passed on the 1.1 netlist, and `make check-floorplan` passed
+  its 13 checks.
+- `make views` and `make check-views` (12 of 12) on the 1.1 hand-off. Its
+  abstract, constraints and bump view are byte for byte release 1.0's, the
+  netlist differs in the six reconnected pins only, and the timing models
+  only on the six TAP pins, by at most 0.054 ps.
 
 Open:
 
-- The release run: one `make signoff` of release 1.1 in a fresh clone, then
-  `make release`, `make check-views`, `make sim` and `make picture` on it.
-  This machine took about twice run 10's stage times, so the run takes
-  about 8 h 30 min and cannot end in one session. One began at commit
-  ff97f9e, before the held wiring took the router's patches, so it must
-  start again from a later commit.
-- The ECO has not yet run on release 1.0's own hand-off, only on the routed
-  block. On that block its views kept the abstract and the constraints
-  byte for byte, and the timing models moved by at most 0.036 ps on the
-  TAP pins. The views of the 1.1 hand-off have not been written.
+- The release run, run 13 (runs/run-13.rst): `make signoff
+  SIGNOFF_FLAGS=--record` in a fresh clone of commit 9d1a47e with an empty
+  build folder, then `make release`, `make check-views`, `make sim` and
+  `make picture`. On this machine it takes about 8 h 30 min, more than a
+  working session. Its routed block repeated run 11's byte for byte, and
+  it was in release 1.0's ECO stage, with run 12's marker count after the
+  first pass, when this was written. It resumes in the same clone, at the
+  first stage that had not ended. Until it ends, release 1.1 is signed off
+  on run 12, whose release 1.0 hand-off came from another clone, not on a
+  clean build.
 - Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
   is. Whether the routing of the 1.1 ECO could replace it is not yet
   shown. In a trial (`make eco-trial`, runs/run-11.rst) release 1.0's
@@ -76,9 +94,9 @@ Open:
   (+34.3 ps against +29.5 ps after the full reroute), and hold at FF
   reached +10.0 ps against +8.7 ps. frozen, slack and LVS passed, but DRC
   failed with 20 spacing errors. The held wires had lacked the router's
-  patches, which the flow now adds. The 1.1 ECO on the routed block, run
-  again with them, passed frozen, LVS and DRC (0 errors). The trial was
-  not run again with that change.
+  patches, which the flow now adds. The 1.1 ECO, run with them, passed
+  DRC with 0 errors both on the routed block (run 11) and on release 1.0's
+  hand-off (run 12). The trial was not run again with that change.
 
 ## Release 1.0
 
@@ -153,8 +171,11 @@ doc/floorplan.rst derives them, and views/uoq_bumps.txt is the bump view.
 
 ## Targets
 
-The table gives each target of the specification against the figure of the
-release run, run 10 at commit 27dca32 (runs/run-10.rst), on the ECO layout.
+The table gives each target of the specification against the figure of
+release 1.1's sign-off, run 12 (runs/run-12.rst), on its hand-off layout
+(the ECO stage of commit 9d1a47e). Release 1.0's release run, run 10 at
+commit 27dca32, gave the same figures, but for the IDCODE. Release 1.1's
+own release run (run 13) is not yet complete.
 
 | Target | Limit | Release figure | Measured by |
 |---|---|---|---|
@@ -170,7 +191,7 @@ release run, run 10 at commit 27dca32 (runs/run-10.rst), on the ECO layout.
 | Starting utilization | 48% | 48.0% | make check-floorplan |
 | Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros | make check-floorplan |
 | Scan shift on the final netlist | every chain shifts | PASS: 8 chains, 128 bits through each | make sim-scan |
-| TAP on the final netlist | IEEE 1149.1 instructions | PASS: IDCODE, BYPASS, Capture-IR | make sim-tap |
+| TAP on the final netlist | IEEE 1149.1 instructions | PASS: IDCODE 0x25551001, BYPASS, Capture-IR | make sim-tap |
 | BIST on the final netlist | March C- on the 14 macros | PASS: fail flags 0x0000 | make sim-bist |
 | Four-state start-up | no unknown control output after reset | PASS on the RTL and on the netlist | make sim-start |
 
@@ -229,7 +250,7 @@ database and the floorplan check on a bad input. Other targets:
 | make check-views-bad | the same check on an abstract with a pin left out and an obstruction over the keep-out, expected to fail |
 | make release | the sign-off command with the release bars (`--release`) on the hand-off |
 | make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
-| make signoff | everything to GDS and through both ECOs, then the sign-off command, the views, their check and the project's checks on release 1.1 (HANDOFF=eco stops at release 1.0, HANDOFF=base at the routed block) |
+| make signoff | everything to GDS and through both ECOs, then the sign-off command, the views, their check and the project's checks on release 1.1 (HANDOFF=eco stops at release 1.0, HANDOFF=base at the routed block; SIGNOFF_FLAGS=--record writes a configuration's first figures) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
