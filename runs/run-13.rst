@@ -46,6 +46,10 @@ checksums recorded in runs/run-11.rst).
   section 1);
 - the sign-off, views, view check, floorplan check and netlist
   simulations of ``make signoff``;
-- its recorded figures against run 12's (commit bb9022f);
-- ``make release``, ``make check-views``, ``make sim`` on the 1.1 netlist
-  and ``make picture``.
+- its recorded figures against run 12's (commit bb9022f), by comparing
+  the clone's runs/signoff.csv with that commit's;
+- then, with the clone's runs/signoff.csv restored and a later commit of
+  records and documents only pulled in (no stage input changes), ``make
+  release``, so that its record check compares this build with the
+  committed figures; and ``make check-views``, ``make sim`` on the 1.1
+  netlist and ``make picture``.

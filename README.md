@@ -82,8 +82,10 @@ Open:
   `make picture`. On this machine it takes about 8 h 30 min, more than a
   working session. Its routed block repeated run 11's byte for byte, and
   it was in release 1.0's ECO stage, with run 12's marker count after the
-  first pass, when this was written. It resumes in the same clone, at the
-  first stage that had not ended. Until it ends, release 1.1 is signed off
+  first pass, when this was written. A stop of the machine ends it, and
+  it resumes in the same clone with the same command, at the first stage
+  that had not ended (release 1.0's ECO, about 3 h 40 min here). If the
+  clone is lost, it must start again from an empty build folder. Until it ends, release 1.1 is signed off
   on run 12, whose release 1.0 hand-off came from another clone, not on a
   clean build.
 - Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
