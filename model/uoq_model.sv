@@ -31,7 +31,7 @@ package uoq_model_pkg;
   localparam bit [31:0] MASK_BYTE_THRESH = 32'h7F;
   localparam bit [31:0] MASK_UOP_THRESH  = 32'h1FF;
 
-  localparam bit [31:0] IDCODE = 32'h15551001;
+  localparam bit [31:0] IDCODE = 32'h25551001;
 
   // reset output timing, in clk edges after rst_n rises
   localparam int RESET_FALL_FIRST = 18;

@@ -100,6 +100,7 @@ module uoq #(
   // Thread control
   // ==========================================================================
 
+  logic [1:0]                       redirect;
   logic [1:0]                       flush;
   logic [1:0]                       epoch0;
   logic [1:0]                       epoch1;
@@ -134,6 +135,7 @@ module uoq #(
     .queue_count1    (queue_count1),
     .write_column0   (write_column0),
     .write_column1   (write_column1),
+    .redirect        (redirect),
     .flush           (flush),
     .epoch0          (epoch0),
     .epoch1          (epoch1),
@@ -188,6 +190,7 @@ module uoq #(
     .fetch_ready  (fetch_ready),
     .epoch0       (epoch0),
     .epoch1       (epoch1),
+    .redirect     (redirect),
     .write_valid0 (byteq_write0),
     .write_valid1 (byteq_write1),
     .write_row    (byteq_row)
@@ -414,43 +417,46 @@ module uoq #(
   logic        tap_start;
   logic        bist_busy;
   logic        bist_done;
+  logic        bist_done_start;
   logic [13:0] bist_fail;
 
   uoq_tap u_tap (
-    .tck         (tck),
-    .trst_n      (trst_n),
-    .tap_tms     (tap_tms),
-    .tap_tdi     (tap_tdi),
-    .tap_tdo     (tap_tdo),
-    .tap_tdo_en  (tap_tdo_en),
-    .bist_select (tap_select),
-    .bist_start  (tap_start),
-    .bist_active (bist_active),
-    .bist_busy   (bist_busy),
-    .bist_done   (bist_done),
-    .bist_fail   (bist_fail)
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .tap_tdo_en      (tap_tdo_en),
+    .bist_select     (tap_select),
+    .bist_start      (tap_start),
+    .bist_active     (bist_active),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_done_start (bist_done_start),
+    .bist_fail       (bist_fail)
   );
 
   uoq_mbist u_mbist (
-    .clk          (clk),
-    .reset        (reset),
-    .trst_n       (trst_n),
-    .scan_mode    (scan_mode),
-    .tap_select   (tap_select),
-    .tap_start    (tap_start),
-    .bist_active  (bist_active),
-    .bist_ren     (bist_ren),
-    .bist_raddr   (bist_raddr),
-    .bist_wen     (bist_wen),
-    .bist_waddr   (bist_waddr),
-    .bist_wdata   (bist_wdata),
-    .byteq0_rdata (byteq0_rdata),
-    .byteq1_rdata (byteq1_rdata),
-    .uopq0_rdata  (uopq0_rdata),
-    .uopq1_rdata  (uopq1_rdata),
-    .bist_busy    (bist_busy),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .clk             (clk),
+    .reset           (reset),
+    .trst_n          (trst_n),
+    .scan_mode       (scan_mode),
+    .tap_select      (tap_select),
+    .tap_start       (tap_start),
+    .bist_active     (bist_active),
+    .bist_ren        (bist_ren),
+    .bist_raddr      (bist_raddr),
+    .bist_wen        (bist_wen),
+    .bist_waddr      (bist_waddr),
+    .bist_wdata      (bist_wdata),
+    .byteq0_rdata    (byteq0_rdata),
+    .byteq1_rdata    (byteq1_rdata),
+    .uopq0_rdata     (uopq0_rdata),
+    .uopq1_rdata     (uopq1_rdata),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_done_start (bist_done_start),
+    .bist_fail       (bist_fail)
   );
 
 endmodule

@@ -17,9 +17,10 @@ module uoq_fetch (
   input  logic [15:0]  fetch_tag,
   input  logic [1:0]   fetch_ready,
 
-  // thread epochs
+  // thread epochs and redirects
   input  logic [1:0]   epoch0,
   input  logic [1:0]   epoch1,
+  input  logic [1:0]   redirect,
 
   // byte queue writes
   output logic         write_valid0,
@@ -51,6 +52,37 @@ module uoq_fetch (
     end
   end
 
+  // A beat of the thread that stood on the port unaccepted at its latest
+  // redirect is old path. Fetch holds it there until it is accepted, however
+  // many redirects pass, so it is dropped by this mark and not by its epoch,
+  // which can wrap back to the thread's.
+  logic [1:0] held_q;
+  logic [1:0] held_next;
+
+  for (genvar t = 0; t < 2; t++) begin : gen_held
+    logic offered;
+
+    assign offered = valid_q & (thread_q == 1'(t));
+
+    always_comb begin
+      if (redirect[t]) begin
+        held_next[t] = offered & ~ready_q[t];
+      end else if (offered && ready_q[t]) begin
+        held_next[t] = 1'b0;
+      end else begin
+        held_next[t] = held_q[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_q <= 2'b00;
+    end else begin
+      held_q <= held_next;
+    end
+  end
+
   // accepted beat filter
   // A beat registered in its thread's flush cycle still shows the old epoch.
   // It is written at the edge that empties the queue, so it is lost with the
@@ -61,7 +93,7 @@ module uoq_fetch (
 
   assign accepted     = valid_q & ready_q[thread_q];
   assign thread_epoch = thread_q ? epoch1 : epoch0;
-  assign keep         = accepted & (epoch_q == thread_epoch);
+  assign keep         = accepted & (epoch_q == thread_epoch) & ~held_q[thread_q];
 
   assign write_valid0 = keep & ~thread_q;
   assign write_valid1 = keep & thread_q;

@@ -31,6 +31,7 @@ module uoq_flush
   input  logic [1:0]                       write_column1,
 
   // thread control
+  output logic [1:0]                       redirect,
   output logic [1:0]                       flush,
   output logic [1:0]                       epoch0,
   output logic [1:0]                       epoch1,
@@ -117,8 +118,8 @@ module uoq_flush
     localparam logic THREAD = 1'(t);
 
     logic [8:0] outstanding;
+    logic [8:0] sent;
     logic       draining;
-    logic       redirect;
     logic       mine;
     logic       stale;
     logic [2:0] returned;
@@ -127,13 +128,13 @@ module uoq_flush
     // Flush and epoch
     // ------------------------------------------------------------------------
 
-    assign redirect = redir_valid_q & (redir_thread_q == THREAD) & ~ignore_input;
-    assign flush[t] = redirect | bist_exit;
+    assign redirect[t] = redir_valid_q & (redir_thread_q == THREAD) & ~ignore_input;
+    assign flush[t]    = redirect[t] | bist_exit;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         epoch[t] <= 2'd0;
-      end else if (redirect) begin
+      end else if (redirect[t]) begin
         epoch[t] <= epoch[t] + 2'd1;
       end
     end
@@ -145,12 +146,15 @@ module uoq_flush
     assign mine  = (uop_thread_q == THREAD) & ~ignore_input;
     assign stale = uop_epoch_q != epoch[t];
 
-    // one window retired per micro-op, while any is outstanding
+    // One window retired per micro-op, while any is outstanding. A micro-op
+    // is judged a cycle after the port, when the windows loaded at the last
+    // edge are already outstanding but not yet on the port, so it is matched
+    // against sent, the count without them.
     always_comb begin
       if (!mine) begin
         returned = 3'd0;
-      end else if (outstanding < {6'd0, arrived}) begin
-        returned = outstanding[2:0];
+      end else if (sent < {6'd0, arrived}) begin
+        returned = sent[2:0];
       end else begin
         returned = arrived;
       end
@@ -191,9 +195,11 @@ module uoq_flush
     always_ff @(posedge clk) begin
       if (reset) begin
         outstanding <= 9'd0;
+        sent        <= 9'd0;
         draining    <= 1'b0;
       end else begin
         outstanding <= outstanding - {6'd0, returned} + {6'd0, loaded};
+        sent        <= outstanding - {6'd0, returned};
         draining    <= draining_next;
       end
     end

@@ -31,6 +31,7 @@ module uoq_mbist (
   // status to the TAP
   output logic                  bist_busy,
   output logic                  bist_done,
+  output logic                  bist_done_start,
   output logic [13:0]           bist_fail
 );
 
@@ -150,6 +151,15 @@ module uoq_mbist (
     end
   end
 
+  // start toggle of the run that set done, returned to the TAP with it
+  logic done_start_q;
+
+  always_ff @(posedge clk) begin
+    if (!stop && !start && busy_q && element_q == 3'd6 && element_end) begin
+      done_start_q <= start_seen_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stop || start) begin
       element_q     <= 3'd0;
@@ -234,16 +244,19 @@ module uoq_mbist (
     end
   end
 
+  // Only a start clears the flags, because the TAP stops counting done at its
+  // own start toggle but sees a reset only through the done synchronizer.
   always_ff @(posedge clk) begin
-    if (reset || !trst_sync_n || start) begin
+    if (start) begin
       fail_q <= 14'd0;
     end else if (check_q) begin
       fail_q <= fail_q | mismatch;
     end
   end
 
-  assign bist_busy = busy_q;
-  assign bist_done = done_q;
-  assign bist_fail = fail_q;
+  assign bist_busy       = busy_q;
+  assign bist_done       = done_q;
+  assign bist_done_start = done_start_q;
+  assign bist_fail       = fail_q;
 
 endmodule

@@ -48,13 +48,16 @@ module uoq_merge
   // Slots built in cycle c are on the port in c + 1, and the core leaves
   // reset one cycle before ren_reset falls, so the alternating priority
   // leaves reset at thread 0 and the port sees thread 0 first in its first
-  // cycle without ren_reset. The priority thread is registered one cycle
-  // ahead because it selects every slot bit.
+  // cycle without ren_reset. The priority passes to the other thread after
+  // each cycle that issues a slot, rather than every cycle, so that credits
+  // returned in a fixed rhythm cannot hold it on one thread. The priority
+  // thread is registered one cycle ahead because it selects every slot bit.
   logic alternate;
   logic alternate_next;
   logic first;
+  logic issued;
 
-  assign alternate_next = ~reset & ~alternate;
+  assign alternate_next = ~reset & (alternate ^ issued);
 
   always_ff @(posedge clk) begin
     alternate <= alternate_next;
@@ -245,6 +248,8 @@ module uoq_merge
 
   logic [SLOTS-1:0]                slot_valid;
   logic [SLOTS-1:0][SLOT_BITS-1:0] slot_next;
+
+  assign issued = total_at_least[1];
 
   for (genvar i = 0; i < SLOTS; i++) begin : gen_select
     assign slot_valid[i] = total_at_least[i + 1];

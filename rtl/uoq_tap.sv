@@ -19,6 +19,7 @@ module uoq_tap (
   input  logic        bist_active,
   input  logic        bist_busy,
   input  logic        bist_done,
+  input  logic        bist_done_start,
   input  logic [13:0] bist_fail
 );
 
@@ -47,7 +48,7 @@ module uoq_tap (
   localparam logic [3:0]  IR_MBIST         = 4'b1000;
   localparam logic [3:0]  IR_CAPTURE       = 4'b0001;
 
-  localparam logic [31:0] IDCODE_VALUE     = 32'h15551001;
+  localparam logic [31:0] IDCODE_VALUE     = 32'h25551001;
 
   // ==========================================================================
   // Controller
@@ -104,7 +105,9 @@ module uoq_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 updates at the falling edge in Update-IR and resets at the
+  // falling edge in Test-Logic-Reset, so TCK may stop low in either state
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -121,6 +124,7 @@ module uoq_tap (
   logic active_sync;
   logic busy_sync;
   logic done_sync;
+  logic done_start_sync;
 
   uoq_sync u_active_sync (
     .clk (tck),
@@ -140,6 +144,12 @@ module uoq_tap (
     .q   (done_sync)
   );
 
+  uoq_sync u_done_start_sync (
+    .clk (tck),
+    .d   (bist_done_start),
+    .q   (done_start_sync)
+  );
+
   // ==========================================================================
   // Data registers
   // ==========================================================================
@@ -150,12 +160,19 @@ module uoq_tap (
   logic        select_mbist;
   logic [31:0] dr_q;
   logic [16:0] mbist_capture;
+  logic        select_q;
+  logic        start_q;
 
   assign select_idcode = ir_q == IR_IDCODE;
   assign select_mbist  = ir_q == IR_MBIST;
 
-  // fail flags are held while done is set, so they are sampled only then
-  assign mbist_capture = {bist_fail & {14{done_sync}}, done_sync, busy_sync, active_sync};
+  // done counts only for the latest start, which the core returns with it.
+  // The fail flags change only during a run, and the start toggle below
+  // clears done here before the core can take the start.
+  logic run_done;
+
+  assign run_done      = done_sync && (done_start_sync == start_q);
+  assign mbist_capture = {bist_fail & {14{run_done}}, run_done, busy_sync, active_sync};
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -183,28 +200,23 @@ module uoq_tap (
   // MBIST control
   // ==========================================================================
 
-  // The start toggle follows the select update by one tck cycle, so the new
-  // select always reaches the core before the start does.
-  logic select_q;
-  logic start_request_q;
-  logic start_q;
+  // The select updates at the falling edge in Update-DR and the start toggles
+  // at the rising edge that leaves it, so the select reaches the core first.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      select_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      select_q <= 1'b0;
+    end else if (state_q == UPDATE_DR && select_mbist) begin
+      select_q <= dr_q[0];
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      select_q        <= 1'b0;
-      start_request_q <= 1'b0;
-      start_q         <= 1'b0;
-    end else begin
-      start_request_q <= 1'b0;
-      if (start_request_q) begin
-        start_q <= !start_q;
-      end
-      if (state_q == TEST_LOGIC_RESET) begin
-        select_q <= 1'b0;
-      end else if (state_q == UPDATE_DR && select_mbist) begin
-        select_q        <= dr_q[0];
-        start_request_q <= dr_q[0] && dr_q[1];
-      end
+      start_q <= 1'b0;
+    end else if (state_q == UPDATE_DR && select_mbist && dr_q[0] && dr_q[1]) begin
+      start_q <= !start_q;
     end
   end
 

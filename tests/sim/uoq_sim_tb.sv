@@ -11,7 +11,7 @@ module uoq_sim_tb;
   localparam int SCAN_CYCLES  = 4096;
   localparam int MACROS       = 14;
 
-  localparam logic [31:0] IDCODE    = 32'h15551001;
+  localparam logic [31:0] IDCODE    = 32'h25551001;
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_MBIST  = 4'b1000;
   localparam logic [3:0]  IR_BYPASS = 4'b1111;
