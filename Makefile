@@ -128,10 +128,9 @@ ECO_RESULTS := $(WORK)/results/asap7/uoq/eco
 # a whole rebuild at NUM_CORES on 15 cores and still repeat exactly
 ECO_CORES   ?= 7
 
-# The hand-off layout is release 1.1's (r11), a metal-only ECO on release
-# 1.0's, which is the timing ECO on the routed block (eco). HANDOFF=eco
-# judges and writes release 1.0, and HANDOFF=base the routed block alone.
-HANDOFF         ?= r11
+# The hand-off layout is the timing ECO on the routed block (eco), and
+# HANDOFF=base judges and writes the routed block alone
+HANDOFF         ?= eco
 HANDOFF_RESULTS := $(WORK)/results/asap7/uoq/$(HANDOFF)
 HANDOFF_STAGE   := $(if $(filter base,$(HANDOFF)),final,$(HANDOFF))
 
@@ -140,105 +139,12 @@ HANDOFF_STAGE   := $(if $(filter base,$(HANDOFF)),final,$(HANDOFF))
 SIGNOFF_NAME   := $(if $(filter base,$(HANDOFF)),uoq,uoq_$(HANDOFF))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
-# Release 1.1 is judged against its own RTL, netlist and bench, and its
-# netlist is simulated with its own benches
-HANDOFF_SOURCES := $(if $(filter r11,$(HANDOFF)),synth_r11 r11-source)
-HANDOFF_SIM      = $(if $(filter r11,$(HANDOFF)),SIM_TREE=$(R11_TREE) SIM_DIR=build/sim/r11)
-
 $(eval $(call inputs,eco,flow/eco.tcl flow/timing.tcl,final,$(ECO_RESULTS)/6_final.gds))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS)
 	$(ORFS) $(BACKEND) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
-
-# ============================================================================
-# Release 1.1
-# ============================================================================
-
-# Release 1.1 changes the IDCODE version from 1 to 2. The RTL, bench and
-# simulations of release 1.0 stay as they are, so that the flow rebuilds its
-# layout, and 1.1's sources are a copy with the patches in eco/r11 applied.
-R11_TREE    := build/eco/r11
-R11_PATCHES := $(sort $(wildcard eco/r11/*.patch))
-R11_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.sv model/*.v tests/sim/*.sv)
-
-.PHONY: r11-source
-r11-source: $(R11_TREE)/patched
-$(R11_TREE)/patched: $(R11_SOURCES) $(R11_PATCHES)
-	rm -rf $(R11_TREE)
-	@mkdir -p $(R11_TREE)/tests
-	cp -r rtl tb model $(R11_TREE)/
-	cp -r tests/sim $(R11_TREE)/tests/
-	for patch in $(R11_PATCHES); do patch -p0 -s -d $(R11_TREE) < $$patch; done
-	@touch $@
-
-# The 1.1 RTL synthesized alone, for sign-off's equivalence check of the ECO
-R11_RESULTS := $(WORK)/results/asap7/uoq/r11
-R11_RTL      = $(addprefix $(R11_TREE)/,$(RTL))
-
-$(eval $(call inputs,synth_r11,$(COMMON) flow/synth.mk $(RTL) $(R11_PATCHES) $(SDC),lib,\
-  $(R11_RESULTS)/1_2_yosys.v))
-$(STAMPS)/synth_r11.done: SYNTH_RTL = $(R11_RTL)
-$(STAMPS)/synth_r11.done: $(STAMPS)/synth_r11.hash $(STAMPS)/lib.done $(R11_TREE)/patched
-	$(ORFS) FLOW_VARIANT=r11 do-yosys-canonicalize do-yosys
-	@touch $@
-
-# The ECO edits release 1.0's hand-off, routes the changed nets in a scratch
-# copy where every other net is held, and copies their wires back. The final
-# report and the GDS stream finish it as they finish the other variants.
-R11_SCRATCH := $(WORK)/objects/asap7/uoq/r11/eco
-R11_CORES   ?= 7
-R11_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11 run \
-                 UOQ_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(R11_SCRATCH)
-
-$(eval $(call inputs,r11,flow/eco_r11.py flow/eco_wires.py flow/eco_route.tcl flow/eco_merge.py,eco,\
-  $(R11_RESULTS)/6_final.gds))
-$(STAMPS)/r11.done: $(STAMPS)/r11.hash $(STAMPS)/eco.done
-	rm -rf $(R11_SCRATCH)
-	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_r11.py RUN_LOG_NAME_STEM=6_eco_r11_edit
-	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_r11_route
-	$(R11_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_merge.py RUN_LOG_NAME_STEM=6_eco_r11_merge
-	cp $(ECO_RESULTS)/6_final.sdc $(R11_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(R11_RESULTS)/6_final.sdc
-	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11 do-6_report do-gds
-	@touch $@
-
-# The edit must refuse a layout that it does not expect, such as its own
-# result, where bit 29 is already fed by the capture-1 cells
-R11_BAD_LOG := $(WORK)/logs/asap7/uoq/r11_bad/6_eco_r11_edit.log
-.PHONY: eco-r11-bad
-eco-r11-bad: $(STAMPS)/r11.done
-	@if $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=r11_bad run RUN_SCRIPT=$(CURDIR)/flow/eco_r11.py \
-	    RUN_LOG_NAME_STEM=6_eco_r11_edit UOQ_ECO_SOURCE=$(CURDIR)/$(R11_RESULTS) \
-	    UOQ_ECO_SCRATCH=$(CURDIR)/$(WORK)/objects/asap7/uoq/r11_bad/eco > /dev/null 2>&1; then \
-	  echo "eco_r11.py edited release 1.1's own layout"; exit 1; fi
-	@grep "^ECO r11: .*expected OAI22" $(R11_BAD_LOG)
-	@echo "eco_r11.py refused release 1.1's own layout as it must"
-
-# Trial, outside the flow: release 1.0's ECO with the routed block's wires
-# kept on every net whose pins did not change, and only the rest routed
-# again in the same way, to judge whether it could replace the full reroute
-TRIAL_RESULTS := $(WORK)/results/asap7/uoq/eco_trial
-TRIAL_SCRATCH := $(WORK)/objects/asap7/uoq/eco_trial/eco
-TRIAL_RUN      = $(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial run \
-                   UOQ_ECO_SOURCE=$(CURDIR)/$(RESULTS) UOQ_ECO_SCRATCH=$(CURDIR)/$(TRIAL_SCRATCH) \
-                   UOQ_ECO_FREE='$(TRIAL_FREE)'
-
-# The first try left two shorts on M2, each between a new net and a held
-# neighbour, which the second try routes again as well
-TRIAL_FREE ?= _01636_ _02139_
-
-.PHONY: eco-trial
-eco-trial: $(STAMPS)/final.done
-	rm -rf $(TRIAL_SCRATCH)
-	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_trial_repair.tcl RUN_LOG_NAME_STEM=6_eco_trial_repair
-	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_trial.py RUN_LOG_NAME_STEM=6_eco_trial_edit
-	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_trial_route
-	$(TRIAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_merge.py RUN_LOG_NAME_STEM=6_eco_trial_merge
-	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_final.sdc
-	$(ORFS) $(BACKEND) NUM_CORES=$(R11_CORES) FLOW_VARIANT=eco_trial do-6_report do-gds
 
 # ============================================================================
 # Views
@@ -438,15 +344,11 @@ SIGNOFF    ?= signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_CORES   ?= 4
 
-.PHONY: ci ci-function ci-early ci-r11
-ci: ci-function ci-early check-floorplan-bad ci-r11
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-early check-floorplan-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
-
-# Release 1.1's patched copy of the RTL and bench
-ci-r11: r11-source
-	$(SIGNOFF) run signoff/uoq_r11.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/ci_r11
 
 ci-early: ci-place
 	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --early $(RESULTS)/3_3_place_gp.odb \
@@ -471,20 +373,20 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
+signoff: $(HANDOFF_STAGE) check-bumps
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SIM) || failed="$$failed sim"; \
+	$(MAKE) --no-print-directory sim SIM_DATABASE=$(HANDOFF_RESULTS)/6_final.odb || failed="$$failed sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 # The release bars on the hand-off, with nothing open, after make signoff
 .PHONY: release
-release: $(HANDOFF_STAGE) $(HANDOFF_SOURCES) check-bumps
+release: $(HANDOFF_STAGE) check-bumps
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(HANDOFF) --release -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(SIGNOFF_NAME)_release
 

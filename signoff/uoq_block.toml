@@ -72,7 +72,7 @@ reason = "APB request and acknowledge toggles, BIST select and start from the TA
 scheme = "qualified"
 from   = ["u_apb.write_q*", "u_apb.word_q*", "u_apb.wdata_q*",
           "u_apb.answer_error_q*", "u_apb.answer_rdata_q*", "u_mbist.bist_fail*"]
-reason = "APB request and answer held while their toggle crosses, BIST fail flags held while done is set"
+reason = "APB request and answer held while their toggle crosses, BIST fail flags changed only by a run, which the TAP masks from its own start toggle until the engine returns that toggle with done"
 
 [[crossing]]
 scheme = "other"
@@ -83,6 +83,7 @@ reason = "IEEE 1149.1 resets the TAP controller and registers directly, and the 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn", "trst_n"]
+to     = ["*_sync.stage*"]
 modes  = ["func"]
 reason = "asynchronous assertion, released through a uoq_reset_sync in each clock domain that uses the reset"
 

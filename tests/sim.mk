@@ -8,9 +8,9 @@ SIM_DIR     := build/sim
 SIM_RESULTS := build/flow/results/asap7/uoq/base
 SIM_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Bench, RTL and models of the checkout, or of a release's patched copy
-# (SIM_TREE=build/eco/r11). Rules depend on the copy's stamp, not on its
-# files, because make writes the stamp after the files.
+# Bench, RTL and models of the checkout, or of a patched copy (SIM_TREE).
+# Rules depend on the copy's stamp, not on its files, because make writes
+# the stamp after the files.
 SIM_TREE      := .
 SIM_SOURCE    := $(patsubst ./%,%,$(SIM_TREE:%/=%)/)
 SIM_RTL_FILES := rtl/uoq_pkg.sv $(filter-out rtl/uoq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -33,7 +33,7 @@ SIM_DATABASE := $(firstword $(shell ls -t $(SIM_STAGES:%=$(SIM_RESULTS)/%.odb) 2
 endif
 
 .PHONY: sim sim-scan sim-tap sim-bist sim-start sim-database
-.PHONY: sim-bad sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad sim-revision-bad
+.PHONY: sim-bad sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad
 
 sim: sim-scan sim-tap sim-bist sim-start
 
@@ -174,96 +174,3 @@ sim-start-bad: $(SIM_DIR)/start_lost_reset/sim.vvp
 	$(call sim_expect_fail,$(SIM_DIR)/start_lost_reset/result.log,\
 	  $(SIM_RUN) $(SIM_DIR)/start_lost_reset/start.log vvp -n $< +test=start,\
 	  unknown control output)
-
-# ============================================================================
-# Revisions
-# ============================================================================
-
-# TAP runs of both releases' benches on both releases' RTL. A bench on the
-# other release's RTL must fail on the IDCODE, and on its own RTL it must
-# pass, so that a broken compile is not taken for a caught mismatch.
-R10_DESIGN    := $(SIM_RTL_FILES) model/fakeregfile_64x64.v model/ICGx1_ASAP7_75t_L.sv
-R11_DESIGN    := $(addprefix $(R11_TREE)/,$(R10_DESIGN))
-R10_SIM_BENCH := tests/sim/uoq_sim_tb.sv
-R11_SIM_BENCH := $(R11_TREE)/tests/sim/uoq_sim_tb.sv
-R10_BENCH     := model/uoq_model.sv tb/uoq_tb_pkg.sv tb/uoq_apb_master.sv tb/uoq_tap_driver.sv tb/uoq_tb.sv
-R11_BENCH     := $(addprefix $(R11_TREE)/,$(R10_BENCH))
-
-R10_ON_R11_SIM   := read 0x25551001, expected 0x15551001
-R11_ON_R10_SIM   := read 0x15551001, expected 0x25551001
-R10_ON_R11_BENCH := IDCODE 25551001, expected 15551001
-R11_ON_R10_BENCH := IDCODE 15551001, expected 25551001
-
-SIM_REVISIONS := $(SIM_DIR)/revision
-BENCH_COMPILE := verilator --binary --timing -j 2 -Wno-fatal --top-module uoq_tb
-
-# $(1) design and model files, $(2) bench files
-define bench_compile
-@mkdir -p $(@D)
-$(BENCH_COMPILE) --Mdir $(@D) $(1) $(2) > $(@D)/compile.log 2>&1 || \
-  { grep '^%Error' $(@D)/compile.log | head -n 20; echo "FAIL  bench_compile  see $(@D)/compile.log"; exit 1; }
-endef
-
-# $(1) log, $(2) command
-define bench_expect_pass
-@timeout 600 $(2) > $(1) 2>&1 && grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) || \
-  { tail -n 20 $(1); echo "FAIL  $@  no BENCH PASS in $(1)"; exit 1; }
-@echo "PASS  $@  BENCH PASS in $(1)"
-endef
-
-# $(1) log, $(2) command, $(3) text that its BENCH FAIL line must hold
-define bench_expect_fail
-@timeout 600 $(2) > $(1) 2>&1; \
-  if grep -q '^BENCH PASS' $(1); then tail -n 20 $(1); echo "FAIL  $@  the bench passed a bad input"; exit 1; fi
-@grep '^BENCH FAIL' $(1) | grep -qF -- '$(strip $(3))' || \
-  { tail -n 20 $(1); echo "FAIL  $@  the bench failed, but not with '$(strip $(3))'"; exit 1; }
-@echo "PASS  $@  failed as it must: $$(grep '^BENCH FAIL' $(1) | head -n 1)"
-endef
-
-# Netlist simulation bench (r10_on_r11 is the 1.0 bench on the 1.1 RTL)
-$(SIM_REVISIONS)/r10_on_r10/sim.vvp: $(R10_DESIGN) $(R10_SIM_BENCH)
-	$(call sim_compile,$(R10_DESIGN),$(R10_SIM_BENCH))
-
-$(SIM_REVISIONS)/r10_on_r11/sim.vvp: $(R11_TREE)/patched $(R10_SIM_BENCH)
-	$(call sim_compile,$(R11_DESIGN),$(R10_SIM_BENCH))
-
-$(SIM_REVISIONS)/r11_on_r10/sim.vvp: $(R10_DESIGN) $(R11_TREE)/patched
-	$(call sim_compile,$(R10_DESIGN),$(R11_SIM_BENCH))
-
-$(SIM_REVISIONS)/r11_on_r11/sim.vvp: $(R11_TREE)/patched
-	$(call sim_compile,$(R11_DESIGN),$(R11_SIM_BENCH))
-
-# Self-checking bench
-$(SIM_REVISIONS)/r10_on_r10/bench/Vuoq_tb: $(R10_DESIGN) $(R10_BENCH)
-	$(call bench_compile,$(R10_DESIGN),$(R10_BENCH))
-
-$(SIM_REVISIONS)/r10_on_r11/bench/Vuoq_tb: $(R11_TREE)/patched $(R10_BENCH)
-	$(call bench_compile,$(R11_DESIGN),$(R10_BENCH))
-
-$(SIM_REVISIONS)/r11_on_r10/bench/Vuoq_tb: $(R10_DESIGN) $(R11_TREE)/patched
-	$(call bench_compile,$(R10_DESIGN),$(R11_BENCH))
-
-$(SIM_REVISIONS)/r11_on_r11/bench/Vuoq_tb: $(R11_TREE)/patched
-	$(call bench_compile,$(R11_DESIGN),$(R11_BENCH))
-
-SIM_PAIRS := r10_on_r10 r11_on_r11 r10_on_r11 r11_on_r10
-
-sim-revision-bad: $(SIM_PAIRS:%=$(SIM_REVISIONS)/%/sim.vvp) $(SIM_PAIRS:%=$(SIM_REVISIONS)/%/bench/Vuoq_tb)
-	$(SIM_RUN) $(SIM_REVISIONS)/r10_on_r10/tap.log vvp -n $(SIM_REVISIONS)/r10_on_r10/sim.vvp +test=tap
-	$(SIM_RUN) $(SIM_REVISIONS)/r11_on_r11/tap.log vvp -n $(SIM_REVISIONS)/r11_on_r11/sim.vvp +test=tap
-	$(call sim_expect_fail,$(SIM_REVISIONS)/r10_on_r11/result.log,\
-	  $(SIM_RUN) $(SIM_REVISIONS)/r10_on_r11/tap.log vvp -n $(SIM_REVISIONS)/r10_on_r11/sim.vvp +test=tap,\
-	  $(R10_ON_R11_SIM))
-	$(call sim_expect_fail,$(SIM_REVISIONS)/r11_on_r10/result.log,\
-	  $(SIM_RUN) $(SIM_REVISIONS)/r11_on_r10/tap.log vvp -n $(SIM_REVISIONS)/r11_on_r10/sim.vvp +test=tap,\
-	  $(R11_ON_R10_SIM))
-	$(call bench_expect_pass,$(SIM_REVISIONS)/r10_on_r10/bench/tap.log,\
-	  $(SIM_REVISIONS)/r10_on_r10/bench/Vuoq_tb +test=tap)
-	$(call bench_expect_pass,$(SIM_REVISIONS)/r11_on_r11/bench/tap.log,\
-	  $(SIM_REVISIONS)/r11_on_r11/bench/Vuoq_tb +test=tap)
-	$(call bench_expect_fail,$(SIM_REVISIONS)/r10_on_r11/bench/tap.log,\
-	  $(SIM_REVISIONS)/r10_on_r11/bench/Vuoq_tb +test=tap,\
-	  $(R10_ON_R11_BENCH))
-	$(call bench_expect_fail,$(SIM_REVISIONS)/r11_on_r10/bench/tap.log,\
-	  $(SIM_REVISIONS)/r11_on_r10/bench/Vuoq_tb +test=tap,\
-	  $(R11_ON_R10_BENCH))
