@@ -277,9 +277,10 @@ Neighbour       Obligation
 ==============  ===============================================================
 Fetch           Advances its epoch of a thread at the edge that ends the cycle
                 of the thread's redirect, and discards its held beats of that
-                thread except one already on the port. Clears its epochs and
-                pending beats while ``fetch_reset`` is high. Keeps the marks
-                well formed (an end mark within 15 bytes of each start).
+                thread except one already on the port, which it keeps there
+                until it is accepted. Clears its epochs and pending beats
+                while ``fetch_reset`` is high. Keeps the marks well formed
+                (an end mark within 15 bytes of each start).
 Decoders        Return exactly one micro-op per window, in order, at most four
                 per cycle from one thread, within 16 cycles of the window.
 Rename          Returns one credit per slot received, stale slots included,
@@ -311,9 +312,9 @@ rst_n    4 clk cycles  Empties both threads' queues,     Fetch clears its epochs
                        ``apb_pslverr``. A running BIST
                        stops.
 presetn  4 pclk        Resets the APB front end.         The APB master treats an access
-         cycles        ``apb_pready`` is low, and an     in flight as lost. Its write
-                       access in flight is abandoned.    may or may not have taken
-                                                         effect, and is never performed
+         cycles        ``apb_pready`` is low from the    in flight as lost. Its write
+                       first ``pclk`` edge, and an       may or may not have taken
+                       access in flight is abandoned.    effect, and is never performed
                                                          twice.
 trst_n   any           Puts the TAP in Test-Logic-Reset  A TMS sequence may start at the
                        with IDCODE selected and clears   first rising edge of ``tck``
@@ -491,19 +492,21 @@ with select in bit 0, start and busy in bit 1, done in bit 2 and one fail
 flag per macro in bits 16 to 3 (interface, 4.2). A run goes as follows:
 
 1. Load the MBIST instruction (1000).
-2. Shift in select and start set (bits 0 and 1). Update-DR starts the run,
-   and the core sees both within two ``tck`` cycles.
+2. Shift in select and start set (bits 0 and 1). Update-DR starts the run.
+   The select leaves the TAP at the falling ``tck`` edge in Update-DR and the
+   start at the rising edge that leaves it, so ``tck`` may stop after that
+   edge (interface, 4.2).
 3. Shift in select set and start clear, and repeat until done captures 1.
-   A run takes about 700 core cycles.
+   A run takes 642 core cycles.
 4. Read the fail flags from bit 3 up, in the order u_byteq0 banks 0 to 2,
    u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and u_uopq1 banks 0 to 3. A
    flag set to 1 marks a macro with a read that differed.
 5. Shift in select clear to return the macros to the functional paths.
 
 While select is set, ``fetch_ready``, ``dec_valid`` and ``ren_valid`` stay
-low. When it clears, both threads are flushed and the queues' contents are
-lost. ``rst_n`` or ``trst_n`` stops a run and clears done and the fail
-flags.
+low. When a select that the core has taken clears, both threads are flushed
+and the queues' contents are lost. ``rst_n`` or ``trst_n`` stops a run and
+clears done, after which the fail flags capture 0.
 
 9 Views
 =======

@@ -173,8 +173,10 @@ is registered, and a high ``fetch_ready[t]`` guarantees room for the beat
 offered in that cycle, so fetch needs no other condition. An accepted beat is
 dropped, with no effect on the thread, when
 
-* its ``fetch_epoch`` differs from the block's epoch of the thread, or
-* ``redir_valid`` is high for the same thread in the same cycle.
+* its ``fetch_epoch`` differs from the block's epoch of the thread,
+* ``redir_valid`` is high for the same thread in the same cycle, or
+* it stood on the port, not accepted, in the cycle of its thread's latest
+  redirect (2.5).
 
 The thread's bytes form one stream, beat after beat. An instruction begins at
 a byte with a start mark and ends at the first byte at or after it with an
@@ -201,12 +203,14 @@ thread is ready.
 -------------------
 
 The aligner cuts up to four complete instructions per cycle from one thread
-and sends each as one window. Windows of a thread leave in stream order,
+and sends each as one window. When both threads can send, the aligner takes
+the one that it did not take last. Windows of a thread leave in stream order,
 lane 0 first, and the valid lanes of a cycle are contiguous from lane 0.
 Byte *j* of window *i* is byte *j* of the instruction for *j* up to
 ``dec_len[i]``. The bytes after the instruction are not specified, and the
-decoder ignores them. ``dec_epoch`` is the thread's epoch when the window
-leaves.
+decoder ignores them. ``dec_epoch`` is the epoch of the window's path, which
+is the thread's epoch when the window leaves except for an old-path window in
+cycle 1 of a redirect (2.5).
 
 A window of thread *t* leaves only when an entry of the thread's micro-op
 queue has been reserved for its micro-op, so the micro-ops held or expected
@@ -224,9 +228,12 @@ The decoders keep this contract, because the port has no ready signal:
 Micro-ops are always accepted. A micro-op that breaks the contract is
 dropped and counted in ERRCOUNT (3.1). A micro-op is taken as breaking it
 when no window of its thread is outstanding, or when its epoch is not the
-thread's and the thread is not draining (2.5). A micro-op of a stale epoch
-still retires one outstanding window, so a decoder that breaks the contract
-cannot leave a thread waiting for ever.
+thread's and the thread is not draining (2.5). A window counts as
+outstanding from the cycle in which it is on the port, so a micro-op in the
+same cycle retires it, while one in an earlier cycle breaks the contract
+unless another window of its thread is outstanding then. A micro-op of a
+stale epoch still retires one outstanding window, so a decoder that breaks
+the contract cannot leave a thread waiting for ever.
 
 2.3 Micro-op queue and merge
 ----------------------------
@@ -237,9 +244,12 @@ priority thread's micro-ops first, in order, then the other thread's, in
 order. The valid slots of a cycle are contiguous from slot 0, and a slot
 from the priority thread never follows one from the other thread.
 
-The priority thread follows CTRL.PRIO (3.1). In alternate mode it is thread 0
-in the first cycle in which ``ren_reset`` is low and changes every cycle
-after, whether or not slots issue. The other settings fix it.
+The priority thread follows CTRL.PRIO (3.1). In alternate mode, counted in
+cycles of the rename port, thread 0 has priority in the first cycle in which
+``ren_reset`` is low. After each cycle in which at least one slot is valid
+the priority passes to the other thread, and after a cycle with no valid slot
+it stays, so credits returned in a fixed rhythm cannot hold it on one thread.
+The other settings fix it.
 
 The number of slots in a cycle never exceeds the credits that the block
 holds. Rename has 24 places, so the block starts with 24 credits when its
@@ -276,7 +286,9 @@ A redirect flushes one thread. Let ``redir_valid`` be high for thread *t* in
 cycle 0. Then:
 
 * the block's epoch of *t* advances by one (modulo 4); fetch advances its
-  own copy at the same edge, so beats from cycle 1 on carry the new epoch,
+  own copy at the same edge, so beats that it puts on the port from cycle 1
+  on carry the new epoch, while a beat already on the port keeps its epoch
+  until it is accepted,
 * an accepted beat of *t* in cycle 0 is dropped (2.1), and every byte,
   instruction, window and micro-op of *t* held in the block is discarded,
 * windows and slots of *t* in cycle 1 may still belong to the old path and
@@ -294,8 +306,11 @@ dropped, a two-bit epoch that wraps during the drain cannot admit an old
 micro-op.
 
 Fetch discards every beat of *t* that it holds when it sees the redirect,
-except one already on the port, so that a held beat cannot outlive four
-redirects and match the wrapped epoch.
+except one already on the port. A beat of *t* that is on the port in cycle 0
+and not accepted stays there with its old epoch until it is accepted, and the
+block drops it then, whatever its epoch. This holds after four or more
+redirects too, as when a BIST select holds ``fetch_ready[t]`` low across
+them.
 
 2.6 Fixed latency
 -----------------
@@ -328,8 +343,11 @@ Offset    Name         Type  Reset     Fields
                                        thread counts as stalled
 0x00C     ERRCOUNT     RW    0x0       [15:0] micro-ops dropped for breaking the
                                        decoder contract, stops at 0xFFFF; any
-                                       write clears it
-0x010     OCC0         RO    0x0       [6:0] thread 0 byte-queue rows;
+                                       write clears it. A micro-op on the port
+                                       in cycle *c* is counted at the edge that
+                                       ends cycle *c* + 1
+0x010     OCC0         RO    0x0       [6:0] thread 0 byte-queue rows written
+                                       and not yet read by the aligner;
                                        [24:16] thread 0 micro-ops in queue and
                                        head buffer
 0x014     OCC1         RO    0x0       As OCC0, for thread 1
@@ -359,9 +377,12 @@ order of the transfers.
 --------------------
 
 The instruction register is four bits long. Capture-IR loads 0001, and
+Update-IR loads the instruction at the falling edge of ``tck`` in that state.
 Test-Logic-Reset selects IDCODE and clears the select bit of the MBIST
-register, whether it is reached through ``trst_n`` or through TMS, because
-IEEE 1149.1 requires the test logic to be inactive there. The block has no boundary-scan register.
+register, because IEEE 1149.1 requires the test logic to be inactive there.
+Through ``trst_n`` this happens at once, and through TMS at the falling edge
+of ``tck`` in the state, so it holds even when ``tck`` stops low on entering
+the state. The block has no boundary-scan register.
 
 ===========  ======  ======  ===================================================
 Instruction  Code    Length  Data register
@@ -395,27 +416,47 @@ Bit      Name     Capture-DR / Update-DR
 0        select   Captures the select as seen by the core / writes it
 1        busy     Captures 1 while a run is under way / writing 1 starts a run,
                   taken only while select is 1
-2        done     Captures 1 once a run has ended / ignored
+2        done     Captures 1 once the run of the latest start has ended /
+                  ignored
 16:3     fail     Captures one flag per macro, set when a read of the run
-                  differed, and 0 until done is 1 / ignored
+                  differed, and 0 whenever done captures 0 / ignored
 =======  =======  ==============================================================
 
 A start is taken when the select bit written by the same update is 1, so
-select and start can be written in one scan. The start follows the select by one
-``tck`` cycle, and the core sees both through its synchronizers within two
-``tck`` cycles after Update-DR. A run tests every one of the 14 macros in parallel with March C- at the core
-clock and takes about 700 core cycles. The fail bits follow the order
-u_byteq0 banks 0 to 2, u_byteq1 banks 0 to 2, u_uopq0 banks 0 to 3 and
-u_uopq1 banks 0 to 3, from bit 3 up. done and fail keep their values until
-the next run starts or ``rst_n`` or ``trst_n`` clears them. A
+select and start can be written in one scan. The select is updated at the
+falling edge of ``tck`` in Update-DR, and the start toggles at the rising edge
+that leaves Update-DR, half a ``tck`` cycle later. The select therefore
+reaches the core first, and the start reaches it even when ``tck`` stops
+after that edge. The core takes the select through a two-flop synchronizer
+and its select register, within four core cycles of the falling edge, and the
+start through a two-flop synchronizer, within three core cycles of the rising
+edge.
+
+Busy, done and the select as seen by the core reach ``tck`` through two-flop
+synchronizers, so Capture-DR shows them as the core held them at the rising
+edge of ``tck`` two edges before the capture, a lag of two ``tck`` cycles.
+The engine returns with done the start toggle of the run that set it, and
+done captures 1 only when that toggle equals the TAP's latest start. From the
+rising edge that leaves Update-DR with a start, done therefore captures 0
+until that run has ended, and the fail flags captured beside done at 1 are
+always that run's.
+
+A run tests every one of the 14 macros in parallel with March C- at the core
+clock and takes 642 core cycles. A start during a run starts it again, and a
+select that returns to 0, by an update or by Test-Logic-Reset, stops a run
+under way. The fail bits follow the order u_byteq0 banks 0 to 2, u_byteq1
+banks 0 to 2, u_uopq0 banks 0 to 3 and u_uopq1 banks 0 to 3, from bit 3 up.
+done and fail keep their values until the next start, or until ``rst_n`` or
+``trst_n`` clears done, after which fail captures 0 as well. A
 Test-Logic-Reset reached through TMS leaves them unchanged.
 
 While select is 1 the macros are connected to the BIST engine and the
 traffic ports are idle: ``fetch_ready``, ``dec_valid`` and ``ren_valid`` are
 low, micro-ops that return are dropped but still counted against the
 outstanding windows, redirects still advance the epochs and returned credits
-are still counted. When select returns to 0, both threads are flushed as by
-a redirect but without an epoch change, and each thread drains as in 2.5.
+are still counted. When a select that the core has taken, which shows as
+idle traffic ports, returns to 0, both threads are flushed as by a redirect
+but without an epoch change, and each thread drains as in 2.5.
 The contents of the queues are lost.
 
 5 Resets
@@ -448,11 +489,12 @@ fall. ``rst_n`` must stay low for at least four ``clk`` cycles.
 5.2 APB reset
 -------------
 
-``presetn`` resets the APB front end alone. While it is low, ``apb_pready``
-is low. An access under way when ``presetn`` falls is abandoned. Its write
-may or may not take effect, but is never performed twice. ``presetn`` must
-stay low for at least four ``pclk`` cycles. The first access after
-``presetn`` rises completes normally.
+``presetn`` resets the APB front end alone. From the first ``pclk`` edge
+after ``presetn`` falls until it rises, ``apb_pready`` is low. An access
+under way when ``presetn`` falls is abandoned. Its write may or may not take
+effect, but is never performed twice. ``presetn`` must stay low for at least
+four ``pclk`` cycles. The first access after ``presetn`` rises completes
+normally.
 
 5.3 TAP reset
 -------------

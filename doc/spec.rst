@@ -129,7 +129,8 @@ the beat is on the port.
 Cycle  Stage
 =====  ===========================================================
 0      Beat on the port, captured by the input flops
-1      Epoch and flush check, row written into the byte queue
+1      Epoch, held-beat and flush check, row written into the
+       byte queue
 2      Row read address presented to the macros
 3      Read data written into the thread's staging window
 4      Mark search: offsets and lengths of up to four instructions
@@ -183,20 +184,21 @@ tck      40 ns     TAP controller, IR and data registers
 =======  ========  =================================================================
 
 In the shift mode the tester drives ``clk`` and ``pclk`` from one 100 MHz
-source on the same edge, so the two clocks are related there. The shift
-constraints keep no exception between them, and each scan chain's step from
-one clock to the other, through its DLLx1 lockup latch, is timed for setup
-and hold at both corners. ``tck`` is asynchronous in every mode. The setup
-uncertainty is 35 ps and the hold uncertainty 8 ps for every clock.
+source on the same edge, so the two clocks are related there. Each scan
+chain's step from one clock to the other, through its DLLx1 lockup latch, is
+timed for setup and hold at both corners. The functional crossings between
+them keep the bound of 4.2, one core period (10 ns) with no hold check,
+because no scan flop samples its D input while ``scan_en`` is high. ``tck``
+is asynchronous in every mode. The setup uncertainty is 35 ps and the hold
+uncertainty 8 ps for every clock.
 
 4.2 Crossings
 -------------
 
 Single bits cross through two-flop synchronizers, and multi-bit values as
 held data behind a toggle handshake. Each crossing is bounded by a maximum
-delay of one core period with its hold check removed, in the functional
-and BIST modes (the scan muxes hold these paths off in shift). The crossings are
-listed in this table.
+delay of one core period with its hold check removed, in every mode. The
+crossings are listed in this table.
 
 =================================  ===========  ==========================================
 Signal                             Direction    Scheme
@@ -207,8 +209,12 @@ APB acknowledge toggle             clk to pclk  synchronizer
 APB read data, error               clk to pclk  held data, qualified by the acknowledge
 BIST select                        tck to clk   synchronizer (a level)
 BIST start toggle                  tck to clk   synchronizer
+BIST select as seen by the core    clk to tck   synchronizer
 BIST busy, done                    clk to tck   synchronizer
-BIST fail flags                    clk to tck   held data, stable while done is 1
+BIST done start toggle             clk to tck   synchronizer
+BIST fail flags                    clk to tck   held data, written only during a run,
+                                                which the TAP's own start toggle masks
+                                                before the core can take the start
 rst_n                              to clk       reset synchronizer
 presetn                            to pclk      reset synchronizer
 presetn, rst_n, trst_n             to the far   reset synchronizers, for the handshake
