@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S5. Each row below gives the failing case, its severity, the fix that
 the specification now carries and the bench run or sign-off run that covers
-it. Bench runs are named by their plusargs (doc/verification.rst).
+it. Bench runs are named by their plusargs (verification plan, section 1.2).
 
 1 First review
 ==============

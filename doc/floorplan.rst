@@ -116,7 +116,7 @@ The grid is sized by the static drop of the VSS rail. The VSS bump that
 would serve the east side falls on the keep-out, so the east edge north of
 the keep-out draws its VSS current from the bump at (125, 75) um, 78 um
 away. With 1.6 um top straps every 25 um and 0.288 um M6 straps that corner
-dropped 10.1% (runs/run-05.rst), and on the grid of the table it is the
+dropped 10.1% (run 05 of the run records), and on the grid of the table it is the
 worst point of the block.
 
 The bumps form a 50 um checkerboard from (25, 25) um with VDD at the

@@ -8,8 +8,8 @@ into decoder windows, queues the micro-ops that the decoders return and
 issues up to six rename slots per cycle. It is one flat block in ASAP7 with a
 900 MHz core clock, about 50,000 instances and 14 fakeregfile_64x64 macros of
 64 words by 64 bits with one read and one write port. The port and register
-behaviour is given in doc/interface.rst, and the verification plan in
-doc/verification.rst.
+behaviour is given in the interface document, and the verification plan in
+its own document.
 
 1 Data flow
 ===========
@@ -111,10 +111,9 @@ redirects. A refill takes two cycles (count and bank address, then read data
 written), so a thread's head buffer needs its two cycles of consumption plus
 one refill of four. The head buffer is circular and entry *e* always loads
 from bank *e* mod 4 with no multiplexer, so the depth must be a multiple of
-four: 8, 12 or 16. The plan was 12. The depth was set to 16, the allowed
-value nearest the planned 50,000 instances (runs/run-01.rst), and the bench
-gives the same throughput and latency at every allowed depth that was run
-(12 and 16).
+four: 8, 12 or 16. It is 16, the allowed value nearest the block's
+50,000 instances (run 01 of the run records), and the bench gives the same
+throughput and latency at every allowed depth that was run (12 and 16).
 
 3 Pipeline
 ==========
@@ -225,7 +224,7 @@ presetn, rst_n, trst_n             to the far   reset synchronizers, for the han
 ----------
 
 Each clock has its own active-low reset with asynchronous assertion. The
-effect of each reset alone is given in doc/interface.rst, section 5. Each
+effect of each reset alone is given in the interface document, section 5. Each
 toggle handshake has a half in each domain. While either half's own reset or
 the far side's synchronized reset is asserted, the half loads its seen-toggle
 flop from the synchronized far toggle, so no request is performed twice or
@@ -263,7 +262,7 @@ The floorplan follows the data flow from north to south: fetch bytes into
 the byte-queue macros of the north band, windows out on the upper east edge,
 micro-ops into the bank macros of the middle band, and the merge network and
 slot registers along the south edge. The die, keep-out, macro bands, pins
-and grid are derived in doc/floorplan.rst.
+and grid are derived in the floorplan document.
 
 6 Power grid and bumps
 ======================
@@ -297,4 +296,4 @@ lockup latch is placed wherever a chain passes from one clock to another.
 Clock gates are ICG cells with their test enable on ``scan_en``.
 
 The memory BIST runs March C- on all 14 macros in parallel at the core
-clock and is started and read through the TAP (doc/interface.rst, 4.2).
+clock and is started and read through the TAP (interface, 4.2).
