@@ -249,7 +249,8 @@ cycles of the rename port, thread 0 has priority in the first cycle in which
 ``ren_reset`` is low. After each cycle in which at least one slot is valid
 the priority passes to the other thread, and after a cycle with no valid slot
 it stays, so credits returned in a fixed rhythm cannot hold it on one thread.
-The other settings fix it.
+The other settings fix it, while the alternation goes on passing in the same
+way, and a return to alternate mode takes it up where it stands.
 
 The number of slots in a cycle never exceeds the credits that the block
 holds. Rename has 24 places, so the block starts with 24 credits when its
