@@ -73,11 +73,11 @@
       "+test=latency",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=tap",
-      "+test=steering",
-      "+test=redirect",
-      "+test=bist",
-      "+test=errcount",
+      "+test=tap,tap_stopped",
+      "+test=steering,prio_alternate",
+      "+test=redirect,held_beat",
+      "+test=bist,bist_status",
+      "+test=errcount,stray_uop",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -23,15 +23,21 @@ Model             Behaviour
 ================  ==============================================================
 Fetch             Instruction streams per thread with lengths 1 to 15, taken
                   branches with targets in mid-beat, skipped bytes, tags,
-                  epochs that follow redirects, ``fetch_stall``
+                  epochs that follow redirects, ``fetch_stall``. A beat that
+                  stands on the port at a redirect of its thread stays there,
+                  with its epoch, until it is accepted
 Decoders          One micro-op per window, in order, up to four per cycle,
-                  round trip of up to 16 cycles; the micro-op is a function of
-                  the window's bytes, length, tag and thread
+                  round trip of 0 to 16 cycles; the micro-op is a function of
+                  the window's bytes, length, tag and thread. A test can add a
+                  micro-op for no window in a chosen cycle
 Rename            24 credits from the end of the reset period, one returned per
-                  slot after a random delay, stale slots dropped
+                  slot after a random delay or only in every second or fourth
+                  cycle, stale slots dropped
 Branch unit       Redirects, none while ``ren_reset`` is high
 APB master        Transfers with the setup and access phases
-TAP driver        Instruction and data scans, with a TAP state monitor
+TAP driver        Instruction and data scans, with a TAP state monitor. The
+                  bench can stop ``tck`` low in any state and start it again
+                  in phase
 ================  ==============================================================
 
 Every cycle the bench checks each window (thread, epoch, bytes up to the
@@ -42,14 +48,31 @@ of interface 2.5, the reset outputs, ``fetch_ready`` in reset and BIST,
 ``fetch_pick`` where the rule is observable, the registers, the TAP and the
 bound of 256 + HEAD_DEPTH micro-ops per thread.
 
+The model passes the alternate priority to the other thread after every
+cycle with a valid slot, under any CTRL.PRIO, and in alternate mode checks
+the priority thread in every cycle that carries slots of both threads.
+A beat that stood on the port, offered and not accepted, in the cycle of
+its thread's latest redirect is dropped by the model whenever it is
+accepted, whatever its epoch.
+
 1.2 Runs
 --------
 
-The bench has twelve runs, named by their plusargs. The table gives what
-each covers.
+The bench has sixteen tests, each named by its plusarg (``+test=NAME``).
+The sign-off command allows twelve runs, so a run can list several tests,
+separated by commas, that follow each other in one simulation. Between two
+tests the bench drains the block and checks that it is empty, pulses
+``trst_n`` and ``rst_n``, and restarts the models of the neighbours. Five
+runs hold two tests: test=tap_stopped follows test=tap, test=prio_alternate
+follows test=steering, test=held_beat follows test=redirect,
+test=bist_status follows test=bist and test=stray_uop follows
+test=errcount. Every test also runs alone. A test with lettered steps
+runs only some of them with ``+part`` (``+part=b``). The watchdog allows
+60 us of simulated time for each test of a run. The table gives what each
+test covers.
 
 ==========================  =====================================================
-Run                         Covers
+Test                        Covers
 ==========================  =====================================================
 test=workload               Both threads streaming, rename held until both queues
                             are full, then 200 cycles counted; power window
@@ -70,15 +93,70 @@ test=apb_reset              Registers, error responses, ``presetn`` alone in eac
                             APB phase and an access right after it (R3)
 test=tap                    IDCODE, BYPASS, Capture-IR, pauses, ``trst_n`` in
                             mid-scan, a scan from the first edge after it (R5)
+test=tap_stopped            (a) With the MBIST select set and traffic running,
+                            Test-Logic-Reset is reached five TMS-high edges from
+                            Shift-IR, and ``tck`` stops low in it.
+                            ``fetch_ready`` must rise within 40 cycles of the
+                            falling edge in Test-Logic-Reset, and both threads
+                            must issue 20 slots in the next 400 cycles with
+                            ``tck`` stopped. Then IDCODE is read, and the select
+                            captures 0. (b) The select is written 1 and ``tck``
+                            stops low in Update-DR. ``fetch_ready`` must be 00
+                            from 24 cycles after the falling edge in Update-DR
+                            through 200 cycles with ``tck`` stopped, and the
+                            select then captures 1
 test=steering               Pick rule, a thread stalled for 20 cycles (R7), full
                             queues with no credits, thresholds
+test=prio_alternate         Both threads streaming instructions of 1 to 4 bytes,
+                            fetch following ``fetch_pick``, a decoder round trip
+                            of 3 cycles, and rename returning the credits that it
+                            owes, at most six, only in every second cycle
+                            (CTRL.PRIO 0) and then every fourth (CTRL.PRIO 1).
+                            In 1000 cycles each thread must issue at least 40% of
+                            the slots, and both together at least 90% of six per
+                            credit cycle
 test=redirect               Held beat (R1), old-path beats, four back-to-back
                             redirects at the longest round trip (R2, S1), beat and
                             redirect in one cycle, stale slots (S2)
+test=held_beat              (a) With the MBIST select set, a beat of one thread
+                            waits on the port while the thread is redirected four
+                            times, 1 to 8 cycles apart, so that the epoch comes
+                            back to the beat's own. When the select clears the
+                            beat must be accepted and dropped, with no window
+                            from it. Two tries on each thread. (b) Four redirects
+                            in consecutive cycles while the thread's queues are
+                            full and its beat waits on the port
 test=bist                   BIST through the TAP in mid-traffic and traffic after
                             it (R4, S3), stopped by TMS, ``rst_n`` and ``trst_n``
+test=bist_status            Fault-free macros and the select set, after a first
+                            run has ended. (a) A start followed at once by
+                            Select-DR-Scan and Capture-DR must capture done 0,
+                            and a start followed by one cycle of Run-Test/Idle
+                            busy 1 and done 0. (b) With ``tck`` stopped low in
+                            Run-Test/Idle from the start, captures that show the
+                            core 576 and 720 cycles after the start edge read
+                            busy 1 done 0, then busy 0 done 1. 3 us after a
+                            start, Capture-DR, Exit1-DR, Update-DR,
+                            Select-DR-Scan and Capture-DR must read done 1 at the
+                            second capture.
+                            (c) ``rst_n`` low for 4, 7 and 10 cycles, 50, 220 and
+                            400 cycles after a start with ``tck`` stopped. The
+                            two polls after the reset period read busy 0 and
+                            done 0. Every capture in (a) to (c) must read select
+                            1 and fail flags 0. (d) ``trst_n`` is pulsed low for
+                            three ``tck`` cycles once, then after one run and
+                            after two runs that ended with done 1, and each
+                            time the MBIST register must then capture 0 in
+                            every bit
 test=errcount               Extra and stale micro-ops (R6), saturation, a write
                             during drops
+test=stray_uop              A beat holding one 4-byte instruction at byte 12, on
+                            an idle thread. A micro-op of that thread, with its
+                            epoch, two cycles and then one cycle before the
+                            window is on the port must be dropped and counted in
+                            ERRCOUNT, and the window's own micro-op must issue.
+                            A micro-op in the cycle of its window must retire it
+                            and issue, with ERRCOUNT unchanged. On both threads
 test=random +seed=1, 2      Random lengths, gaps, branches, stalls, redirects,
                             credit policies and latencies with APB traffic
 ==========================  =====================================================
@@ -152,6 +230,13 @@ and ending in its beat was held for the next beat. Steady traffic hid it,
 because the next beat always came. test=latency now sends a beat holding one
 instruction at every offset and length, with nothing after it, and fails that
 mutant at the c + 7 bound.
+
+Another control mutant survived the bench of the mended TAP: the core's
+copy of ``trst_n`` in the BIST engine never asserted. The TAP clears its
+own select and start on ``trst_n``, so only a done left set after an even
+number of starts could show it. test=bist_status step (d) pulses ``trst_n``
+after zero, one and two ended runs and expects the MBIST register to
+capture all zeros, and fails that mutant after two.
 
 3 Project checks
 ================

@@ -239,6 +239,7 @@ package uoq_model_pkg;
     longint                settled_after;
     longint                windows_seen;
     longint                slots_seen;
+    bit                    drop_held;
 
     function new();
       parser = new();
@@ -278,6 +279,7 @@ package uoq_model_pkg;
       drain_mark          = 0;
       drain_update_cycle  = -1;
       seq                 = 0;
+      drop_held           = 0;
     endfunction
 
     function bit draining();
@@ -347,6 +349,7 @@ package uoq_model_pkg;
     // register knowledge, set by the APB side of the bench
     int              prio_mode;
     int              prio_other_mode;
+    bit              prio_thread;
     bit [31:0]       byte_thresh;
     bit [31:0]       uop_thresh;
     bit              thresholds_known;
@@ -361,6 +364,7 @@ package uoq_model_pkg;
 
     uoq_pick_history history[4];
     longint          picks_checked;
+    longint          prio_checked;
     longint          ties_checked;
     longint          stale_windows;
     longint          stale_slots;
@@ -381,6 +385,7 @@ package uoq_model_pkg;
       errcount_exact    = 1;
       prio_mode         = 0;
       prio_other_mode   = 0;
+      prio_thread       = 0;
       byte_thresh       = RESET_BYTE_THRESH;
       uop_thresh        = RESET_UOP_THRESH;
       thresholds_known  = 1;
@@ -389,6 +394,7 @@ package uoq_model_pkg;
       reset_low_at_edge = 0;
       edges_high        = 0;
       picks_checked     = 0;
+      prio_checked      = 0;
       ties_checked      = 0;
       stale_windows     = 0;
       stale_slots       = 0;
@@ -418,6 +424,7 @@ package uoq_model_pkg;
       errcount_exact   = 1;
       prio_mode        = 0;
       prio_other_mode  = 0;
+      prio_thread      = 0;
       byte_thresh      = RESET_BYTE_THRESH;
       uop_thresh       = RESET_UOP_THRESH;
       thresholds_known = 1;
@@ -494,8 +501,11 @@ package uoq_model_pkg;
 
       take_beat(p);
       take_uops(p);
-      if (p.redir_valid)
+      if (p.redir_valid) begin
         redirect(p.redir_thread);
+        threads[p.redir_thread].drop_held = p.fetch_valid && p.fetch_thread == p.redir_thread &&
+                                            !p.fetch_ready[p.redir_thread];
+      end
       credits += p.ren_credit;
       if (credits > RENAME_PLACES)
         error($sformatf("bench: %0d credits held, rename returned too many", credits));
@@ -608,8 +618,14 @@ package uoq_model_pkg;
       case (mode)
         2:       return thread == 0;
         3:       return thread == 1;
-        default: return thread == bit'((cycle - first_cycle) & 1);
+        default: return thread == prio_thread;
       endcase
+    endfunction
+
+    // The alternate priority passes to the other thread after every cycle
+    // with a valid slot, under any CTRL.PRIO
+    function void advance_prio();
+      prio_thread = !prio_thread;
     endfunction
 
     function void check_slots(uoq_ports p);
@@ -641,11 +657,14 @@ package uoq_model_pkg;
       for (int i = 1; i < count; i++)
         if (p.ren_slot[72*i + 64] != p.ren_slot[72*(i-1) + 64])
           switches++;
+      if (switches == 1 && prio_mode < 2 && prio_other_mode < 2)
+        prio_checked++;
       if (switches > 1)
         error($sformatf("slots switch thread %0d times in one cycle", switches));
       else if (switches == 1 && !prio_allows(prio_mode, p.ren_slot[64]) && !prio_allows(prio_other_mode, p.ren_slot[64]))
-        error($sformatf("thread %0d slots ahead of the priority thread (CTRL.PRIO %0d, cycle %0d after the reset period)",
-                        p.ren_slot[64], prio_mode, cycle - first_cycle));
+        error($sformatf("thread %0d slots ahead of the priority thread %0d (CTRL.PRIO %0d, cycle %0d after the reset period)",
+                        p.ren_slot[64], prio_thread, prio_mode, cycle - first_cycle));
+      advance_prio();
 
       for (int i = 0; i < count; i++) begin
         slot   = p.ren_slot[72*i +: 72];
@@ -692,6 +711,14 @@ package uoq_model_pkg;
       if (!p.fetch_valid || !p.fetch_ready[p.fetch_thread])
         return;
       ts = threads[p.fetch_thread];
+
+      // the beat that stood on the port at the last redirect
+      if (ts.drop_held) begin
+        ts.drop_held = 0;
+        dropped_beats++;
+        return;
+      end
+
       if (p.fetch_epoch != ts.epoch || (p.redir_valid && p.redir_thread == p.fetch_thread)) begin
         dropped_beats++;
         return;

@@ -216,6 +216,76 @@ module uoq_tap_driver (
       tick(0, 1, out);
   endtask
 
+  // Data register scan from Run-Test/Idle, left in Update-DR
+  task automatic scan_dr_to_update(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+    bit out;
+    data_out = 0;
+    tick(1, 0, out);
+    tick(0, 0, out);
+    tick(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tick(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tick(1, 0, out);
+  endtask
+
+  // Two data register scans, the second entered from Update-DR through
+  // Select-DR-Scan with no Run-Test/Idle between them
+  task automatic scan_dr_twice(input int length, input bit [63:0] first_in, input bit [63:0] second_in,
+                               output bit [63:0] second_out);
+    bit [63:0] first_out;
+    bit        out;
+    scan_dr_to_update(length, first_in, first_out);
+    second_out = 0;
+    tick(1, 0, out);
+    tick(0, 0, out);
+    tick(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tick(i == length - 1, second_in[i], out);
+      second_out[i] = out;
+    end
+    tick(1, 0, out);
+    tick(0, 0, out);
+  endtask
+
+  // Capture-DR, Exit1-DR and Update-DR with no shift, then a full scan from
+  // Select-DR-Scan. The update writes back the first capture.
+  task automatic capture_then_scan(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+    bit out;
+    data_out = 0;
+    tick(1, 0, out);
+    tick(0, 0, out);
+    tick(1, 0, out);
+    tick(1, 0, out);
+    tick(1, 0, out);
+    tick(0, 0, out);
+    tick(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tick(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tick(1, 0, out);
+    tick(0, 0, out);
+  endtask
+
+  // Instruction scan that goes on from Exit1-IR to Test-Logic-Reset, five
+  // TMS-high edges from Shift-IR
+  task automatic scan_ir_to_reset(input bit [3:0] code, output bit [3:0] captured);
+    bit out;
+    captured = 0;
+    tick(1, 0, out);
+    tick(1, 0, out);
+    tick(0, 0, out);
+    tick(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tick(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    for (int i = 0; i < 4; i++)
+      tick(1, 0, out);
+  endtask
+
   // Instruction scan from Run-Test/Idle back to it
   task automatic scan_ir(input bit [3:0] code, output bit [3:0] captured);
     bit out;

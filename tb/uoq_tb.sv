@@ -119,10 +119,20 @@ module uoq_tb;
     forever #(5.0) pclk = ~pclk;
   end
 
+  // A stopped tck is held low and misses its rising edges, so it keeps its
+  // phase when it starts again
+  bit tck_stopped = 0;
+
   initial begin
     tck = 0;
     #(3.71);
-    forever #(20.0) tck = ~tck;
+    forever begin
+      #(20.0);
+      if (!tck_stopped)
+        tck = 1;
+      #(20.0);
+      tck = 0;
+    end
   end
 
   // ==========================================================================
@@ -153,6 +163,7 @@ module uoq_tb;
   int         windows_now;
   bit [1:0]   accepted_now;
   longint     last_window[THREADS];
+  longint     last_uop[THREADS];
   longint     accepted_total[THREADS];
   int         ready_low_run;
 
@@ -199,6 +210,7 @@ module uoq_tb;
       ready_low_count[t] = 0;
       stall_left[t]     = 0;
       last_window[t]    = 0;
+      last_uop[t]       = 0;
       accepted_total[t] = 0;
     end
     if (!$value$plusargs("test=%s", test))
@@ -300,7 +312,10 @@ module uoq_tb;
       end
     end
 
-    // decoders and rename
+    // decoders and rename. A decoder with no delay takes the windows of
+    // the cycle before it returns micro-ops.
+    if (decoder.same_cycle)
+      decoder.receive(cycle, dec_valid, dec_window, dec_thread, dec_epoch, dec_len, dec_taken, dec_tag);
     decoder.produce(cycle, valid, data, thread, epoch);
     credit = rename.produce(cycle, ren_reset);
 
@@ -356,7 +371,8 @@ module uoq_tb;
     model.step(p, rst_n);
 
     // neighbours take the outputs of the cycle
-    decoder.receive(cycle, dec_valid, dec_window, dec_thread, dec_epoch, dec_len, dec_taken, dec_tag);
+    if (!decoder.same_cycle)
+      decoder.receive(cycle, dec_valid, dec_window, dec_thread, dec_epoch, dec_len, dec_taken, dec_tag);
     if (decoder.fault != "")
       bench_fail(decoder.fault);
     rename.receive(cycle, ren_valid, ren_slot, ren_reset, redirect, redirect_thread);
@@ -377,6 +393,8 @@ module uoq_tb;
         windows_now++;
     if (windows_now > 0)
       last_window[dec_thread] = cycle;
+    if (valid != 0)
+      last_uop[thread] = cycle;
     accepted_now = 0;
     if (offer && fetch_ready[beat.thread]) begin
       accepted_now[beat.thread] = 1;
@@ -647,6 +665,37 @@ module uoq_tb;
     model.bist_idle = 1;
   endtask
 
+  // tck falls once more if it is high, then stays low
+  task automatic stop_tck();
+    tck_stopped = 1;
+    if (tck)
+      @(negedge tck);
+  endtask
+
+  // The first rising edge after a stop takes the TMS value given here
+  task automatic start_tck(input bit select);
+    tap.tms     = select;
+    tap.tdi     = 0;
+    tck_stopped = 0;
+    @(posedge tck);
+  endtask
+
+  task automatic wait_until(input realtime when);
+    if ($realtime < when)
+      #(when - $realtime);
+  endtask
+
+  // Tests with lettered steps take +part=LETTERS to run some of them
+  function automatic bit part_on(byte letter);
+    string parts;
+    if (!$value$plusargs("part=%s", parts))
+      return 1;
+    for (int i = 0; i < parts.len(); i++)
+      if (parts[i] == letter)
+        return 1;
+    return 0;
+  endfunction
+
   // ==========================================================================
   // Reset sequences
   // ==========================================================================
@@ -689,6 +738,21 @@ module uoq_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    drain_and_check();
+    $display("windows %0d/%0d, slots %0d/%0d, beats %0d/%0d, dropped beats %0d, windows lost to redirects %0d",
+             model.threads[0].windows_seen, model.threads[1].windows_seen,
+             model.threads[0].slots_seen, model.threads[1].slots_seen,
+             accepted_total[0], accepted_total[1], model.dropped_beats, model.stale_windows);
+    $display("old-path slots %0d, dropped by rename %0d", model.stale_slots, rename.stale);
+    $display("most micro-ops held or expected %0d/%0d, fetch_pick checked in %0d cycles, priority in %0d, APB longest access %0d cycles",
+             model.most_held[0], model.most_held[1], model.picks_checked, model.prio_checked, apb.longest);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic drain_and_check();
     longint start;
     longint ties;
 
@@ -721,50 +785,85 @@ module uoq_tb;
     expect_read(ADDR_OCC0, 0, "OCC0 with thread 0 empty");
     expect_read(ADDR_OCC1, 0, "OCC1 with thread 1 empty");
     wait_cycles(4);
+  endtask
 
-    $display("windows %0d/%0d, slots %0d/%0d, beats %0d/%0d, dropped beats %0d, windows lost to redirects %0d",
-             model.threads[0].windows_seen, model.threads[1].windows_seen,
-             model.threads[0].slots_seen, model.threads[1].slots_seen,
-             accepted_total[0], accepted_total[1], model.dropped_beats, model.stale_windows);
-    $display("old-path slots %0d, dropped by rename %0d", model.stale_slots, rename.stale);
-    $display("most micro-ops held or expected %0d/%0d, fetch_pick checked in %0d cycles, APB longest access %0d cycles",
-             model.most_held[0], model.most_held[1], model.picks_checked, apb.longest);
-    $display("FIGURE cycles %0d", cycle);
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
+  // Between two runs of one simulation: trst_n and rst_n, and the
+  // neighbours' models made afresh while the core is in its reset period
+  task automatic restart_run();
+    tap.pulse_reset(2);
+    pulse_core_reset(6);
+    wait_cycles(4);
+    fetch            = new(seed * 7 + 1);
+    decoder          = new(seed * 7 + 2);
+    rename           = new(seed * 7 + 3);
+    redirect_percent = 0;
+    redirect_queue.delete();
+    redirect_on_beat = NO_REDIRECT;
+    stall_percent    = 0;
+    stall_force      = 0;
+    probe_on         = 0;
+    wait_core_ready();
   endtask
 
   // ==========================================================================
   // Runs
   // ==========================================================================
 
+  // 60 us for each run of the list
   initial begin
     real watchdog_ns;
-    watchdog_ns = 60000.0;
+    int  runs;
+    #(0.005);
+    runs = 1;
+    foreach (test[i])
+      if (test[i] == ",")
+        runs++;
+    watchdog_ns = 60000.0 * runs;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     bench_fail($sformatf("watchdog: run %s still going after %0.0f ns", test, watchdog_ns));
   end
 
+  // +test takes one run or several separated by commas, which follow each
+  // other in one simulation
   initial begin
+    string names[$];
+    int    from;
     #(0.01);
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     start_up();
-    case (test)
-      "workload":   run_workload();
-      "single":     run_single();
-      "latency":    run_latency();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "tap":        run_tap();
-      "steering":   run_steering();
-      "redirect":   run_redirect();
-      "bist":       run_bist();
-      "errcount":   run_errcount();
-      "random":     run_random();
-      default:      bench_fail($sformatf("unknown run %s", test));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) begin
+        drain_and_check();
+        restart_run();
+      end
+      $display("run %s from clk cycle %0d", names[i], cycle);
+      case (names[i])
+        "workload":       run_workload();
+        "single":         run_single();
+        "latency":        run_latency();
+        "core_reset":     run_core_reset();
+        "apb_reset":      run_apb_reset();
+        "tap":            run_tap();
+        "steering":       run_steering();
+        "redirect":       run_redirect();
+        "bist":           run_bist();
+        "errcount":       run_errcount();
+        "random":         run_random();
+        "bist_status":    run_bist_status();
+        "tap_stopped":    run_tap_stopped();
+        "prio_alternate": run_prio_alternate();
+        "held_beat":      run_held_beat();
+        "stray_uop":      run_stray_uop();
+        default:          bench_fail($sformatf("unknown run %s", names[i]));
+      endcase
+    end
     finish_run();
   end
 
@@ -1749,6 +1848,428 @@ module uoq_tb;
     while (!register_idle)
       @(stepped);
     wait_cycles(200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST start and status across the TAP
+  // --------------------------------------------------------------------------
+
+  localparam real TCK_NS = 40.0;
+
+  // Every capture here is from fault-free macros with the select set
+  function automatic void check_bist_capture(bit [16:0] captured, string what);
+    if (!captured[0])
+      bench_fail($sformatf("%s: MBIST register %b, select captured 0", what, captured));
+    else if (captured[16:3] != 0)
+      bench_fail($sformatf("%s: MBIST register %b, fail flags %b with fault-free macros", what, captured,
+                           captured[16:3]));
+  endfunction
+
+  function automatic void expect_bist(bit [16:0] captured, bit busy, bit done, string what);
+    check_bist_capture(captured, what);
+    if (captured[1] != busy || captured[2] != done)
+      bench_fail($sformatf("%s: MBIST register %b, busy %0d done %0d, expected busy %0d done %0d", what,
+                           captured, captured[1], captured[2], busy, done));
+  endfunction
+
+  task automatic poll_bist_done(input string what);
+    bit [16:0] captured;
+    longint    start;
+    start = cycle;
+    do begin
+      mbist_scan(1, 0, captured);
+      check_bist_capture(captured, what);
+      if (cycle - start > 5000)
+        bench_fail($sformatf("%s: done not captured within 5000 clk cycles", what));
+    end while (!captured[2] && !failed);
+  endtask
+
+  // A scan returns at the rising edge that leaves Update-DR, which is the
+  // edge of its start.
+  //
+  // With tck stopped since a start at start_ns, a scan whose capture shows
+  // the core as it was sample_ns after that start. The capture takes what
+  // the core held at the rising edge two before it, which is the first
+  // edge of the scan after the edge that starts tck again.
+  task automatic capture_after_start(input realtime start_ns, input real sample_ns, output bit [16:0] captured);
+    wait_until(start_ns + sample_ns - 1.5 * TCK_NS);
+    start_tck(0);
+    mbist_scan(1, 0, captured);
+  endtask
+
+  task automatic run_bist_status();
+    bit [16:0] captured;
+    bit [63:0] out;
+    realtime   start_ns;
+    int        delays[3];
+    int        lows[3];
+    int        runs[3];
+
+    mixed_streams();
+    decoder_latency(1, 16);
+    rename.policy = CREDITS_RANDOM;
+    wait_cycles(200);
+
+    // select, then a first run to its end
+    tap.go_idle();
+    load_ir(IR_MBIST);
+    mbist_set();
+    mbist_scan(1, 1, captured);
+    poll_bist_done("first run");
+
+    // a) capture 2.5 tck cycles after a start, with no Run-Test/Idle, then
+    // after one cycle of it
+    if (part_on("a")) begin
+      tap.scan_dr_twice(17, 64'b11, 64'b01, out);
+      captured = out[16:0];
+      check_bist_capture(captured, "a: capture from Update-DR through Select-DR-Scan after a start");
+      if (captured[2])
+        bench_fail($sformatf("a: MBIST register %b captured 2.5 tck cycles after a start, expected done 0", captured));
+      poll_bist_done("a: run started with no Run-Test/Idle");
+      mbist_scan(1, 1, captured);
+      mbist_scan(1, 0, captured);
+      expect_bist(captured, 1, 0, "a: capture after a start and one cycle of Run-Test/Idle");
+      poll_bist_done("a: run started before one cycle of Run-Test/Idle");
+    end
+
+    // b) tck stopped in Run-Test/Idle after a start: the run goes on, and
+    // is seen under way before 642 cycles and ended after them
+    if (part_on("b")) begin
+      mbist_scan(1, 1, captured);
+      start_ns = $realtime;
+      stop_tck();
+      capture_after_start(start_ns, 16 * TCK_NS, captured);
+      expect_bist(captured, 1, 0, "b: capture of the core 576 clk cycles after a start, tck stopped");
+      poll_bist_done("b: run under way");
+
+      mbist_scan(1, 1, captured);
+      start_ns = $realtime;
+      stop_tck();
+      capture_after_start(start_ns, 20 * TCK_NS, captured);
+      expect_bist(captured, 0, 1, "b: capture of the core 720 clk cycles after a start, tck stopped");
+
+      mbist_scan(1, 1, captured);
+      start_ns = $realtime;
+      stop_tck();
+      wait_until(start_ns + 3000.0);
+      start_tck(0);
+      tap.capture_then_scan(17, 64'b01, out);
+      expect_bist(out[16:0], 0, 1, "b: second capture 3 us after a start, tck stopped");
+    end
+
+    // c) rst_n during a run, tck stopped from the start until after the
+    // reset period: no run afterwards
+    if (part_on("c")) begin
+      delays = '{50, 220, 400};
+      lows   = '{4, 7, 10};
+      foreach (delays[i]) begin
+        mbist_scan(1, 1, captured);
+        stop_tck();
+        wait_cycles(delays[i]);
+        model.bist_idle = 0;
+        pulse_core_reset(lows[i]);
+        wait_core_ready();
+        wait_cycles(6);
+        model.bist_idle = 1;
+        start_tck(0);
+        mbist_scan(1, 0, captured);
+        expect_bist(captured, 0, 0, $sformatf("c: first capture after rst_n %0d cycles into a run", delays[i]));
+        mbist_scan(1, 0, captured);
+        expect_bist(captured, 0, 0, $sformatf("c: second capture after rst_n %0d cycles into a run", delays[i]));
+      end
+    end
+
+    // d) trst_n after one and after two runs that ended with done 1. A
+    // first pulse brings the TAP start toggle to its reset value. A done
+    // left set in the core captures 1 only while its toggle equals the
+    // TAP's, which after trst_n holds for the two runs and not the one.
+    if (part_on("d")) begin
+      runs = '{0, 1, 2};
+      foreach (runs[i]) begin
+        for (int run = 1; run <= runs[i]; run++) begin
+          mbist_scan(1, 1, captured);
+          poll_bist_done($sformatf("d: run %0d of %0d before trst_n", run, runs[i]));
+        end
+        model.bist_idle = 0;
+        model.bist_flush();
+        tap.pulse_reset(3);
+        load_ir(IR_MBIST);
+        mbist_scan(0, 0, captured);
+        if (captured != 0)
+          bench_fail($sformatf("d: MBIST register %b after trst_n following %0d ended runs, expected select, busy, done and fail clear",
+                               captured, runs[i]));
+        settle_after_bist();
+        mbist_set();
+      end
+    end
+
+    mbist_clear(captured);
+    expect_progress(400, 20);
+    tap.go_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP states with tck stopped
+  // --------------------------------------------------------------------------
+
+  task automatic run_tap_stopped();
+    bit [16:0] captured;
+    bit [63:0] out;
+    bit [3:0]  captured_ir;
+
+    mixed_streams();
+    decoder_latency(1, 16);
+    rename.policy = CREDITS_RANDOM;
+    wait_cycles(200);
+    tap.go_idle();
+
+    // a) Test-Logic-Reset five TMS-high edges from Shift-IR, tck stopped
+    // in it: the select clears and traffic runs
+    if (part_on("a")) begin
+      load_ir(IR_MBIST);
+      mbist_set();
+      model.bist_idle = 0;
+      model.bist_flush();
+      tap.scan_ir_to_reset(IR_BYPASS, captured_ir);
+      stop_tck();
+      settle_after_bist();
+      if (ready_low_run > 30)
+        bench_fail($sformatf("a: fetch_ready 00 for %0d clk cycles with tck stopped in Test-Logic-Reset, expected the select clear",
+                             ready_low_run));
+      expect_progress(400, 20);
+      start_tck(0);
+      check_idcode();
+      load_ir(IR_MBIST);
+      mbist_scan(0, 0, captured);
+      if (captured[1:0] != 0)
+        bench_fail($sformatf("a: MBIST register %b after Test-Logic-Reset, expected select and busy clear", captured));
+    end
+
+    // b) the select written at the falling edge in Update-DR, tck stopped
+    // there
+    if (part_on("b")) begin
+      load_ir(IR_MBIST);
+      model.bist_active = 1;
+      tap.scan_dr_to_update(17, 64'b01, out);
+      stop_tck();
+      wait_cycles(24);
+      if (fetch_ready != 0)
+        bench_fail($sformatf("b: fetch_ready %b 24 clk cycles after the falling tck edge in Update-DR that sets the select",
+                             fetch_ready));
+      model.bist_idle = 1;
+      wait_cycles(200);
+      start_tck(0);
+      mbist_scan(1, 0, captured);
+      if (captured[1:0] != 2'b01)
+        bench_fail($sformatf("b: MBIST register %b after the select was written, expected select 1, busy 0", captured));
+      mbist_clear(captured);
+    end
+
+    expect_progress(400, 20);
+    tap.go_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Alternate priority with credits in every second or fourth cycle
+  // --------------------------------------------------------------------------
+
+  task automatic run_prio_alternate();
+    longint earlier[THREADS];
+    longint slots[THREADS];
+    longint total;
+    int     most;
+
+    short_streams();
+    fetch.follow_pick_percent = 100;
+    fetch.unready_percent     = 0;
+    decoder_latency(3, 3);
+    decoder.partial_percent   = 0;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      write_reg(ADDR_CTRL, mode);
+      rename.policy = CREDITS_PERIOD;
+      rename.period = 2 << mode;
+      wait_cycles(300);
+      foreach (earlier[t])
+        earlier[t] = model.threads[t].slots_seen;
+      wait_cycles(1000);
+      total = 0;
+      foreach (slots[t]) begin
+        slots[t] = model.threads[t].slots_seen - earlier[t];
+        total   += slots[t];
+      end
+      most = SLOTS * 1000 / rename.period;
+      $display("CTRL.PRIO %0d, credits every %0d cycles: %0d and %0d slots in 1000 cycles", mode, rename.period,
+               slots[0], slots[1]);
+      if (total < most * 9 / 10)
+        bench_fail($sformatf("CTRL.PRIO %0d, credits every %0d cycles: %0d slots in 1000 cycles, expected at least %0d",
+                             mode, rename.period, total, most * 9 / 10));
+      foreach (slots[t])
+        if (slots[t] < total * 2 / 5)
+          bench_fail($sformatf("CTRL.PRIO %0d, credits every %0d cycles: thread %0d issued %0d of %0d slots in 1000 cycles",
+                               mode, rename.period, t, slots[t], total));
+    end
+
+    write_reg(ADDR_CTRL, 0);
+    rename.policy = CREDITS_FAST;
+    fetch.follow_pick_percent = 80;
+    fetch.unready_percent     = 10;
+    expect_progress(300, 30);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A beat held on the port through four redirects
+  // --------------------------------------------------------------------------
+
+  task automatic run_held_beat();
+    bit [16:0] captured;
+    longint    start;
+    longint    dropped;
+
+    mixed_streams();
+    decoder_latency(1, 16);
+    rename.policy = CREDITS_RANDOM;
+    wait_cycles(200);
+    tap.go_idle();
+    load_ir(IR_MBIST);
+
+    // a) during a BIST select, redirects 1 to 8 cycles apart, twice on each
+    // thread
+    for (int attempt = 0; attempt < 4 && part_on("a"); attempt++) begin
+      int thread;
+      thread = attempt % THREADS;
+      fetch.threads[!thread].enable = 0;
+      fetch.unready_percent         = 100;
+      mbist_set();
+      start = cycle;
+      while (!(ready_low_run > 10 && fetch.offered && fetch.port.thread == thread))
+        wait_limit(start, 400, "a beat on the port with the select set");
+      dropped = model.dropped_beats;
+      for (int i = 0; i < 4; i++) begin
+        redirect_queue.push_back(thread);
+        wait_cycles(random.range(1, 8));
+      end
+      if (!fetch.threads[thread].kept || fetch.threads[thread].stale[0].epoch != fetch.threads[thread].epoch)
+        bench_fail("bench: the beat held on the port did not come back to its thread's epoch");
+      mbist_clear(captured);
+      start = cycle;
+      while (fetch.threads[thread].kept)
+        wait_limit(start, 400, "beat held through four redirects taken");
+      wait_cycles(2);
+      if (model.dropped_beats - dropped != 1)
+        bench_fail($sformatf("thread %0d: %0d beats dropped after the beat held through four redirects was taken, expected 1",
+                             thread, model.dropped_beats - dropped));
+      fetch.unready_percent = 10;
+      mixed_streams();
+      expect_progress(300, 20);
+    end
+
+    // b) outside BIST, four redirects in a row while the thread's queues
+    // are full and its beat waits on the port
+    for (int thread = 0; thread < THREADS && part_on("b"); thread++) begin
+      fetch.threads[!thread].enable = 0;
+      fetch.unready_percent         = 100;
+      rename.policy                 = CREDITS_HOLD;
+      start = cycle;
+      while (!(ready_low_count[thread] > 10 && fetch.offered && fetch.port.thread == thread))
+        wait_limit(start, 3000, "a full thread with a beat on the port");
+      dropped = model.dropped_beats;
+      repeat (4)
+        redirect_queue.push_back(thread);
+      wait_cycles(6);
+      rename.policy = CREDITS_FAST;
+      start = cycle;
+      while (fetch.threads[thread].kept)
+        wait_limit(start, 400, "beat held through four redirects in a row taken");
+      wait_cycles(2);
+      $display("thread %0d: %0d beats dropped after four redirects in a row", thread, model.dropped_beats - dropped);
+      if (model.dropped_beats == dropped)
+        bench_fail($sformatf("thread %0d: no beat dropped after four redirects in a row with a beat on the port", thread));
+      fetch.unready_percent = 10;
+      rename.policy         = CREDITS_RANDOM;
+      mixed_streams();
+      expect_progress(300, 20);
+    end
+    tap.go_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A micro-op with no window outstanding, just before a window
+  // --------------------------------------------------------------------------
+
+  localparam int SINGLE_OFFSET = 12;
+  localparam int SINGLE_LENGTH = 4;
+
+  // One beat holding one instruction that ends the beat, so nothing of the
+  // thread stays behind. Returns its acceptance and window cycles.
+  task automatic single_beat(input int thread, input int stray_after, output longint accepted,
+                             output longint window);
+    longint start;
+    fetch.plan_single(thread, SINGLE_OFFSET, SINGLE_LENGTH);
+    start = cycle;
+    while (!accepted_now[thread])
+      wait_limit(start, 100, "single beat accepted");
+    accepted = cycle;
+    if (stray_after >= 0) begin
+      decoder.threads[thread].extra_epoch = model.threads[thread].epoch;
+      decoder.threads[thread].extra_cycle = accepted + stray_after;
+    end
+    while (last_window[thread] < accepted)
+      wait_limit(start, 100, "window of the single beat");
+    window = last_window[thread];
+    wait_cycles(30);
+  endtask
+
+  task automatic run_stray_uop();
+    longint accepted;
+    longint window;
+    longint slots;
+    int     delay;
+    int     errors;
+
+    rename.policy           = CREDITS_FAST;
+    decoder_latency(3, 3);
+    decoder.partial_percent = 0;
+    wait_cycles(20);
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      single_beat(thread, -1, accepted, window);
+      delay = int'(window - accepted);
+      $display("thread %0d: single beat to window %0d cycles", thread, delay);
+
+      // stray micro-op two cycles and one cycle before the window
+      for (int lead = 2; lead >= 1; lead--) begin
+        errors = model.errcount;
+        slots  = model.threads[thread].slots_seen;
+        single_beat(thread, delay - lead, accepted, window);
+        if (window - accepted != delay)
+          bench_fail($sformatf("bench: window %0d cycles after its beat, measured %0d before", window - accepted, delay));
+        if (model.errcount != errors + 1 || model.threads[thread].slots_seen != slots + 1)
+          bench_fail($sformatf("bench: model counted %0d contract breaks and %0d slots", model.errcount - errors,
+                               model.threads[thread].slots_seen - slots));
+        expect_read(ADDR_ERRCOUNT, model.errcount,
+                    $sformatf("ERRCOUNT after a micro-op of thread %0d %0d cycles before its window", thread, lead));
+      end
+
+      // the window's own micro-op in the window's cycle
+      decoder.same_cycle = 1;
+      decoder_latency(0, 0);
+      errors = model.errcount;
+      slots  = model.threads[thread].slots_seen;
+      single_beat(thread, -1, accepted, window);
+      decoder.same_cycle = 0;
+      decoder_latency(3, 3);
+      if (last_uop[thread] != window)
+        bench_fail($sformatf("bench: micro-op in cycle %0d, its window in cycle %0d", last_uop[thread], window));
+      if (model.threads[thread].slots_seen != slots + 1)
+        bench_fail($sformatf("thread %0d: %0d slots for a micro-op in the cycle of its window, expected 1", thread,
+                             model.threads[thread].slots_seen - slots));
+      expect_read(ADDR_ERRCOUNT, errors, "ERRCOUNT after a micro-op in the cycle of its window");
+    end
+
+    mixed_streams();
+    decoder_latency(1, 16);
+    expect_progress(300, 20);
   endtask
 
 endmodule

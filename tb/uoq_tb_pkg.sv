@@ -71,6 +71,7 @@ package uoq_tb_pkg;
     bit       has_beat;
     uoq_beat  beat;
     uoq_beat  stale[$];
+    bit       kept;
     uoq_beat  planned[$];
     int       inject_old;
 
@@ -86,6 +87,7 @@ package uoq_tb_pkg;
       stray_percent  = 0;
       target_offsets = 0;
       inject_old     = 0;
+      kept           = 0;
       restart();
     endfunction
 
@@ -281,6 +283,11 @@ package uoq_tb_pkg;
       // now and then a thread that is not ready, which must not be taken
       if (want != 0 && random.chance(ready_want == 0 ? unready_percent : unready_percent / 4))
         thread = (want == 2'b11) ? random.range(0, 1) : (want[1] ? 1 : 0);
+
+      // a beat kept across a redirect stays on the port until it is taken
+      foreach (threads[t])
+        if (threads[t].kept)
+          thread = t;
       if (thread < 0)
         return;
       ft = threads[thread];
@@ -319,6 +326,7 @@ package uoq_tb_pkg;
           keep_finished = threads[t].finished && !threads[t].has_beat;
           threads[t].epoch = 0;
           threads[t].stale.delete();
+          threads[t].kept = 0;
           threads[t].planned.delete();
           threads[t].restart();
           threads[t].finished = keep_finished;
@@ -328,20 +336,23 @@ package uoq_tb_pkg;
       end
       if (offered && accepted) begin
         ft = threads[port.thread];
-        if (offered_stale)
+        if (offered_stale) begin
           void'(ft.stale.pop_front());
-        else
+          ft.kept = 0;
+        end else begin
           ft.has_beat = 0;
+        end
       end
       if (!redirect)
         return;
 
-      // Fetch keeps only the beat that stood on the port. One kept from an
-      // earlier redirect goes now, so it can never meet a wrapped epoch.
+      // Fetch keeps only the beat that stood on the port, with its epoch,
+      // and keeps it there through further redirects until it is taken
       ft        = threads[redirect_thread];
       old_epoch = ft.epoch;
-      on_port   = offered && !accepted && port.thread == redirect_thread && !offered_stale;
+      on_port   = offered && !accepted && port.thread == redirect_thread;
       ft.stale.delete();
+      ft.kept = on_port;
       if (on_port)
         ft.stale.push_back(port);
       for (int i = 0; i < ft.inject_old; i++)
@@ -380,11 +391,13 @@ package uoq_tb_pkg;
     longint      last_ready;
     int          extra;
     bit [1:0]    extra_epoch;
+    longint      extra_cycle;
 
     function new();
       last_ready  = 0;
       extra       = 0;
       extra_epoch = 0;
+      extra_cycle = -1;
     endfunction
   endclass
 
@@ -396,6 +409,7 @@ package uoq_tb_pkg;
     int                partial_percent;
     int                extra_lanes;
     bit                corrupt[THREADS];
+    bit                same_cycle;
     longint            extras;
     string             fault;
 
@@ -403,6 +417,7 @@ package uoq_tb_pkg;
       random = new(seed);
       foreach (threads[t])
         threads[t] = new();
+      same_cycle      = 0;
       latency_low     = 1;
       latency_high    = ROUND_TRIP;
       partial_percent = 20;
@@ -437,6 +452,18 @@ package uoq_tb_pkg;
       thread  = scratch[0];
       epoch   = scratch[2:1];
       best   = -1;
+
+      // one micro-op for no window, in a cycle chosen by the run
+      foreach (threads[t])
+        if (threads[t].extra_cycle == cycle) begin
+          thread                 = 1'(t);
+          epoch                  = threads[t].extra_epoch;
+          valid[0]               = 1;
+          threads[t].extra_cycle = -1;
+          extras++;
+          return;
+        end
+
       foreach (threads[t]) begin
         dt = threads[t];
         if (dt.pending.size() == 0)
@@ -533,6 +560,7 @@ package uoq_tb_pkg;
   localparam int CREDITS_HOLD   = 0;
   localparam int CREDITS_FAST   = 1;
   localparam int CREDITS_RANDOM = 2;
+  localparam int CREDITS_PERIOD = 3;
 
   class uoq_rename;
     uoq_random random;
@@ -540,12 +568,14 @@ package uoq_tb_pkg;
     bit [1:0]  epoch[THREADS];
     int        policy;
     int        delay_high;
+    int        period;
     longint    stale;
 
     function new(longint seed);
       random     = new(seed);
       policy     = CREDITS_FAST;
       delay_high = 8;
+      period     = 2;
       stale      = 0;
       foreach (epoch[t])
         epoch[t] = 0;
@@ -554,6 +584,8 @@ package uoq_tb_pkg;
     function bit [2:0] produce(longint cycle, bit in_reset);
       int count;
       if (in_reset || policy == CREDITS_HOLD)
+        return 0;
+      if (policy == CREDITS_PERIOD && cycle % period != 0)
         return 0;
       count = 0;
       while (count < owed.size() && count < SLOTS && owed[count] <= cycle)
