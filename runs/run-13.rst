@@ -1,5 +1,5 @@
 ====================================================
-Run 13: release 1.1's release run (not yet complete)
+Run 13: release 1.1's release run (ended unfinished)
 ====================================================
 
 Run 13 is the release run of release 1.1: one ``make signoff`` in a fresh
@@ -38,18 +38,13 @@ The routed block's final DEF and netlist are byte for byte those of run
 11's rebuild of commit adb6512 (SHA-256 b91208ef... and 86a125f9..., the
 checksums recorded in runs/run-11.rst).
 
-2 Still to come
-===============
+2 End
+=====
 
-- the ECO stages of release 1.0 and 1.1, and the final DEF and netlist of
-  release 1.0's hand-off against run 12's checksums (runs/run-12.rst,
-  section 1);
-- the sign-off, views, view check, floorplan check and netlist
-  simulations of ``make signoff``;
-- its recorded figures against run 12's (commit bb9022f), by comparing
-  the clone's runs/signoff.csv with that commit's;
-- then, with the clone's runs/signoff.csv restored and a later commit of
-  records and documents only pulled in (no stage input changes), ``make
-  release``, so that its record check compares this build with the
-  committed figures; and ``make check-views``, ``make sim`` on the 1.1
-  netlist and ``make picture``.
+The run was stopped in release 1.0's ECO stage, and its machine was then
+replaced, so its clone and build folder were lost. It was not resumed.
+Release 1.1's RTL was then repaired in five places, which a metal-only ECO
+on release 1.0's layout cannot carry, and the block was laid out again by
+the flow from that RTL in run 14. This run's figures therefore
+sign off nothing, and the metal-only hand-off of release 1.1 has no release
+run.
