@@ -7,11 +7,12 @@ of one core. It is delivered as one flat ASAP7 hard block per core, with a
 900 MHz core clock, 14 fakeregfile_64x64 macros, full scan, memory BIST and
 an IEEE 1149.1 TAP. Its supply enters only at package bumps over the block.
 
-This datasheet covers release 1.0, whose hand-off is the ECO layout, and
-release 1.1, which is not yet signed off (section 11). The
-port and register behaviour is specified in the Jejune-UOQ interface
-(doc/interface.rst), which is cited here by section. Measured figures are
-from run 10 (runs/run-10.rst), the release run, unless another run is named.
+This datasheet covers release 1.1, whose hand-off is the ECO layout of
+its RTL laid out by run 14 and signed off there, and release 1.0 (section
+11). The port and register behaviour is specified in the Jejune-UOQ
+interface, which is cited here by section. Measured figures are from run
+10, release 1.0's release run, unless another run is named. Section 11
+gives the figures that run 14 measured for release 1.1.
 
 1 Outline and keep-out
 ======================
@@ -582,34 +583,43 @@ Package drop           Not modelled. The block's drop starts at   The chip's sha
 11 Revisions
 ============
 
-Release 1.1 differs from release 1.0 only in the IDCODE version field, as
-given in this table.
+The two releases are given in this table.
 
 =======  ==========  =========================================================
 Release  IDCODE      Hand-off layout
 =======  ==========  =========================================================
 1.0      0x15551001  Timing ECO on the routed block, signed off by run 10
-1.1      0x25551001  Release 1.0's hand-off with a metal-only ECO, signed
-                     off by run 12
+1.1      0x25551001  Timing ECO on the routed block of the 1.1 RTL, signed
+                     off by run 14
 =======  ==========  =========================================================
 
-The 1.1 ECO reconnects six pins of five cells in the TAP's data register
-and routes again only the five nets on those pins. It adds, removes, resizes
-and moves no cell, and leaves every port, pin, cell layer and other wire
-of release 1.0 as it is. Run 12 (runs/run-12.rst, section 4) wrote the
-views of both releases from the same rebuild and compared them:
+Release 1.1 behaves as the interface gives it, which differs from release
+1.0 in the TAP's update edges (4.1), the MBIST start and status (4.2), the
+alternate priority (2.3), the beat left on the fetch port at a redirect
+(2.5) and the cycle from which a window counts as outstanding (2.2). Its
+layout was made anew by the flow, with the same floorplan, so every view
+is replaced. The outline, keep-out and bumps of sections 1 and 7 are
+unchanged, and the pin tables of section 2, printed from run 14's hand-off
+by scripts/pin_table.tcl, are the same line for line. The figures that
+differ are given in this table.
 
-- the abstract (uoq.lef), the constraints of the three modes and the bump
-  view are byte for byte the same, so the outline, keep-out, pins and
-  their order of sections 1 to 3 stand for release 1.1;
-- the timing models differ only on the TAP pins (``tck``, ``trst_n``,
-  ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``), by at most
-  0.054 ps at SS and 0.020 ps at FF, which leaves the port budgets of
-  section 4 as they are;
-- the netlist differs only in the six pins, and the parasitics in the
-  five nets and their neighbours' coupling;
-- the sign-off figures (timing, power, drop, clock tree) are release
-  1.0's, so the other figures of this datasheet hold for both releases.
+============================  ===================  ===================
+Figure                        1.0 (run 10)         1.1 (run 14)
+============================  ===================  ===================
+Setup at SS, func             +29.5 ps             +15.8 ps
+Hold at FF, func              +8.7 ps              +2.1 ps
+Power, workload at TT         43.35 mW             43.57 mW
+Drop at 1 x, VDD / VSS        1.36% / 2.05%        1.40% / 2.11%
+Drop at 1.25 x, VDD / VSS     1.70% / 2.56%        1.75% / 2.63%
+Cells without taps and fill   47,859               48,510
+Scan chain lengths            698 and 699          701 and 702
+============================  ===================  ===================
 
-An integrator who holds release 1.0's views replaces the GDS, netlist,
-SPEF and timing models and keeps the rest.
+In release 1.1's timing models, the clock-to-output arc of ``dec_epoch[0]``
+is 4.0 ps (SS) and 4.1 ps (FF) faster than the block's own timing at 5 fF,
+because its output buffer stands 90 um from its east-edge pin and the
+models leave out that wire's resistance. ``dec_epoch[1]`` is driven from
+the same place. The integrating level should allow 5 ps on these two
+outputs, which meet their budget of section 4 at the block with at least
+0.3 ns of setup slack at SS. The other arcs that the views check compares
+are within 0.3 ps.

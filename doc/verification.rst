@@ -297,65 +297,22 @@ return with any new synthesis, and the check will then fail again.
 4 Release 1.1
 =============
 
-Release 1.1 differs from release 1.0 only in the IDCODE version field, so
-its benches expect 0x25551001 where release 1.0's expect 0x15551001
-(interface 4.1). The benches of release 1.0 are left as they are.
-eco/r11/bench.patch changes the expected code in the reference model,
-which the self-checking bench reads, and in the netlist simulation bench.
-``make r11-source`` copies the RTL, benches and models to build/eco/r11 and
-applies it there together with the RTL patch.
+The RTL, benches and models of the checkout are release 1.1's: the IDCODE
+0x25551001 and the behaviour of the interface document, which its five
+tests of 1.2 (test=tap_stopped, bist_status, prio_alternate, held_beat and
+stray_uop) check. Each of them was seen to fail on the release 1.1 RTL
+before the repairs (the failure lines are in the record of run 14). The
+release 1.0 RTL and benches, and the patches that made release 1.1's first
+hand-off from them, run at commit 295577d, where ``make sim-revision-bad``
+checks that each release's TAP test fails on the other release's RTL.
 
-The netlist simulations take their bench, RTL and models from ``SIM_TREE``,
-which is the checkout unless it is set. Release 1.1 is simulated with
-``make sim SIM_TREE=build/eco/r11 SIM_DIR=build/sim/r11 SIM_DATABASE=...``.
-Rules on the copy depend on its stamp (build/eco/r11/patched), which is
-rebuilt when a source or a patch changes.
-
-``make sim-revision-bad`` runs the TAP test of each release's benches on
-both releases' RTL and passes only when every run ends as this table gives.
-Each row holds for the netlist simulation bench and for the self-checking
-bench, which makes eight runs.
-The netlist simulation bench is compiled with Icarus and the self-checking
-bench with Verilator, because Icarus does not accept the unpacked structs
-of the reference model.
-
-==================  ==========  ==========================================
-Bench               RTL         Expected outcome of +test=tap
-==================  ==========  ==========================================
-1.0                 1.0         Pass
-1.1                 1.1         Pass
-1.0                 1.1         Fail, IDCODE read 0x25551001, expected
-                                0x15551001
-1.1                 1.0         Fail, IDCODE read 0x15551001, expected
-                                0x25551001
-==================  ==========  ==========================================
-
-The results in this table were taken on the RTL and benches of release
-1.0, on their copy from ``make r11-source``, and on the netlist of release
-1.0 after global placement (3_3_place_gp.odb, built from commit adb6512).
-
-=============================  ============================================
-Run                            Result
-=============================  ============================================
-make sim-revision-bad          PASS, all eight runs as in the table above
-The same with no patch         FAIL, ``the check passed a bad input`` on
-applied to the copy            the 1.0 bench on the unpatched copy
-The same with the reference    FAIL, ``no BENCH PASS`` for the 1.1
-model left at 1.0              self-checking bench on the 1.1 RTL
-make sim-tap, 1.0 bench on     PASS, IDCODE 0x15551001
-the 1.0 netlist
-make sim-tap, 1.1 bench on     FAIL, IDCODE read 0x15551001 after
-the 1.0 netlist                ``trst_n``, expected 0x25551001
-=============================  ============================================
-
-The sign-off command's bench (all twelve runs of design.json's list) passed
-on the 1.1 RTL with the 1.1 copy of the bench, 17 of 17 items, and CI runs
-it (``make ci-r11``). ``make sim`` passed on the netlist of release 1.1's
-ECO applied to the routed block of run 11 (runs/run-11.rst), with the 1.1
-benches: sim_scan, sim_tap (IDCODE 0x25551001), sim_bist and sim_start.
-In run 12 (runs/run-12.rst) the same four simulations passed on the
-netlist of the 1.1 hand-off, the ECO applied to release 1.0's rebuilt
-hand-off, and the sign-off command's bench, coverage, mutants and
-gate-level simulation passed on it with the 1.1 bench (SIGNOFF PASS
-uoq_r11). The mutant figures are release 1.0's: 27 of 30 and 17 of 20
-control mutants caught, with the same three survivors of each (2.1).
+Run 14 laid the 1.1 RTL out and signed off its hand-off. The sign-off
+command's bench (12 runs, 17 items), coverage (100% of lines and
+branches), mutants (27 of 30 and 17 of 20 control mutants caught, with the
+survivors of 2.1) and gate-level simulation passed on it, and ``make sim``
+passed on its final netlist: sim_scan (8 chains, 702 flops in the longest,
+128 bits through each), sim_tap (IDCODE 0x25551001), sim_bist (fail flags
+0x0000) and sim_start on the RTL and the netlist. ``make check-floorplan``
+passed all 13 checks, and ``make check-views`` 10 of 12 views: both timing
+models miss the 2 ps bound on the ``dec_epoch[0]`` arc by 2.0 and 2.1 ps
+(integration datasheet, 11).

@@ -49,8 +49,14 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
                 release
 13     9d1a47e  1.1         16          +34.0     0         +5.9      0      --      6,631
                 release
-                run, under
-                way
+                run, ended
+                unfinished
+14     1a63adc  repaired    16          +15.8     0         +2.1      0      0       6,714
+       47de4e3  1.1 RTL
+                laid out,
+                ECO,
+                sign-off,
+                release
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
 The figures of runs 05 to 10 are sign-off's on the routed block (setup at
@@ -76,6 +82,8 @@ Run 12 ran release 1.0's ECO stage on run 11's routed block, which
 repeated run 10 marker for marker and matched its 22 recorded figures, made
 release 1.1 on it by the metal-only ECO, and signed it off with the
 release bars (runs/run-12.rst). Run 13, the release run of release 1.1
-from an empty build folder, was in release 1.0's ECO stage when its record
-was last written; its figures so far are the routed block's
-(runs/run-13.rst).
+from an empty build folder, ended unfinished in release 1.0's ECO stage
+when its machine was replaced (runs/run-13.rst). Run 14 laid out release
+1.1's RTL with its five repairs from an empty build folder, ran the ECO
+stage, and signed the ECO layout off with the release bars; its setup and
+hold are the ECO layout's (runs/run-14.rst).

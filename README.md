@@ -11,94 +11,88 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the hand-off layout of release 1.1 (runs/run-12.rst),
-with the standard cells coloured by unit, the byte-queue macro pairs in
-the north band and the micro-op bank pairs below them, each marked by
-queue, thread and bank, the PLL keep-out at the south-east corner and the
-seven supply bumps. It shows no signal wires, so it is byte for byte the
-picture of release 1.0 (runs/run-10.rst), whose cells release 1.1 keeps.
-Most synthesized cells carry no unit in their names, so each takes the
-unit of most of its neighbours on small nets. It is drawn by `make
-picture` from the final database.
+The picture shows the hand-off layout of release 1.1 (run 14), with the standard cells coloured by unit, the byte-queue
+macro pairs in the north band and the micro-op bank pairs below them, each
+marked by queue, thread and bank, the PLL keep-out at the south-east corner
+and the seven supply bumps. Most synthesized cells carry no unit in their
+names, so each takes the unit of most of its neighbours on small nets. It
+is drawn by `make picture` from the final database.
 
-## Release 1.1, signed off; its release run is open
+## Release 1.1
 
-Release 1.1 changes the IDCODE version field from 1 to 2 (0x25551001), so
-that a tester can tell it from release 1.0 (doc/interface.rst, 4.1). It is
-made as a metal-only ECO on release 1.0's hand-off layout. Run 12
-(runs/run-12.rst) signed it off from the files of commit 9d1a47e; commit
-bb9022f adds its figures to runs/signoff.csv. Its release run, a clean
-`make signoff` of 9d1a47e, is not yet complete (run 13, below).
+Release 1.1 sets the IDCODE version field to 2 (0x25551001), so that a
+tester can tell it from release 1.0 (interface, 4.1), and mends
+five defects of the RTL at the TAP, the memory BIST status, the merge and
+the fetch and decoder ports:
 
-- The change is a patch, eco/r11/rtl.patch, which `make r11-source` applies
-  to a copy of the RTL in build/eco/r11. The RTL, benches and flow of
-  release 1.0 stay as they are, so that `HANDOFF=eco` still rebuilds
-  release 1.0. eco/r11/bench.patch makes the copies of the bench and the
-  netlist simulations expect the new code. `make sim-revision-bad` shows
-  that each release's TAP test fails on the other release's RTL.
-- The ECO stage (`make r11`, flow/eco_r11.py) finds the TAP data
-  register's flops by name and their capture cells through their D pins,
-  checks each cell's function, and reconnects six pins of five existing
-  cells. It adds, removes, resizes and moves no cell. Only the five nets on
-  those pins are routed again, in a scratch copy where every other net is
-  held as special wiring (flow/eco_route.tcl), and the routes are copied
-  back (flow/eco_merge.py). `make eco-r11-bad` shows that the edit refuses
-  its own result.
-- signoff/uoq_r11.toml judges the 1.1 hand-off against the 1.1 RTL, with
-  release 1.0's hand-off as its [frozen] start, keeping ports, clock tree,
-  placement, pins, pin order, outline and base layers, and goals of no
-  cell added, removed, resized or moved and at most five nets rerouted.
+| Unit | Behaviour of release 1.1 | Bench test |
+|---|---|---|
+| TAP | Update-IR, Update-DR and Test-Logic-Reset act at the falling `tck` edge in their state, so a TAP that stops `tck` in Test-Logic-Reset leaves the MBIST select clear; the MBIST start leaves the TAP at the edge that leaves Update-DR, half a cycle after the select | test=tap_stopped, test=bist_status |
+| MBIST status | done captures 1 only for the TAP's latest start, which the engine returns with done, so a capture never pairs an old done with a new run's fail flags | test=bist_status |
+| Merge | the alternate priority passes to the other thread after each rename-port cycle with a valid slot, so credits returned in a fixed rhythm cannot starve a thread | test=prio_alternate |
+| Fetch input | a beat left on the port at its thread's redirect is dropped when it is accepted, whatever its epoch, also after four redirects in a BIST select | test=held_beat |
+| Decoder input | a window counts as outstanding from its own port cycle, so a micro-op in the cycle before its window is dropped and counted | test=stray_uop |
 
-Closed in run 12:
+Each test fails on the RTL before the mends and passes on this one
+(verification plan, 1.2; the failure lines are in the record of run 14).
 
-- Release 1.0 rebuilds. Its ECO stage, run on run 11's rebuilt routed
-  block, made the same repair as run 10 (94 cells) and repeated its router
-  marker counts pass for pass (16,741 to 0 in seven passes). The sign-off
-  command found all 22 recorded figures of release 1.0 equal.
-- On that hand-off the 1.1 ECO stage took 6 min 24 s, of which the router
-  took 16 s, with 0 markers.
-- `signoff run signoff/uoq_r11.toml -D variant=r11` ended with SIGNOFF
-  PASS uoq_r11 (30 checks passed) in func, shift and mbist at SS, TT and
-  FF: frozen with 0 cells added, removed, resized or moved and 5 nets
-  rerouted, equivalence with the 1.1 RTL, LVS, DRC with 0 errors. Every
-  figure equals release 1.0's but the synthesis cell count of the 1.1 RTL
-  (44,655 against 44,677) and the wire length (+4 um).
-- `make release` (the release bars) ended with SIGNOFF PASS uoq_r11 at
-  commit bb9022f: 31 checks passed, among them lock and record, with
-  every figure equal to the recorded ones.
+The repairs add and rewire registers in five units, so the block was laid
+out again by the flow from this RTL rather than changed in metal. In run 14
+a fresh clone of commit 1a63adc with an empty build folder ran `make eco`:
+synthesis to the routed block in 1 h 30 min (detailed routing 1 h 13 min,
+0 markers after seven passes), then the ECO stage in 1 h 21 min (16 slew
+buffers, 96 hold buffers, one cell sized up, and every signal net routed
+again to 0 markers). Later commits that change no stage input were then
+pulled in, and `make signoff SIGNOFF_FLAGS=--record` ran from commit
+5609946, then `make release` from commit 47de4e3:
+
+- SIGNOFF PASS uoq on the routed block (29 checks passed) and SIGNOFF
+  PASS uoq_eco on the ECO layout, the hand-off, with the release bars
+  (`make release`, 31 checks passed, lock and record among them).
+- crossings passed in both, with the functional-mode reset waiver limited
+  to the reset synchronizers' stages.
 - The scan, TAP (IDCODE 0x25551001), BIST and four-state start-up
-  simulations passed on the 1.1 netlist, and `make check-floorplan` passed
-  its 13 checks.
-- `make views` and `make check-views` (12 of 12) on the 1.1 hand-off. Its
-  abstract, constraints and bump view are byte for byte release 1.0's, the
-  netlist differs in the six reconnected pins only, and the timing models
-  only on the six TAP pins, by at most 0.054 ps.
+  simulations passed on the hand-off netlist, and `make check-floorplan`
+  passed all 13 checks.
+- `make check-views` passed 10 of its 12 views. Both Liberty models miss
+  its 2 ps bound on one arc (below).
 
-Open:
+Open or weak:
 
-- The release run, run 13 (runs/run-13.rst): `make signoff
-  SIGNOFF_FLAGS=--record` in a fresh clone of commit 9d1a47e with an empty
-  build folder, then `make release`, `make check-views`, `make sim` and
-  `make picture`. On this machine it takes about 8 h 30 min, more than a
-  working session. Its routed block repeated run 11's byte for byte, and
-  it was in release 1.0's ECO stage, with run 12's marker count after the
-  first pass, when this was written. A stop of the machine ends it, and
-  it resumes in the same clone with the same command, at the first stage
-  that had not ended (release 1.0's ECO, about 3 h 40 min here). If the
-  clone is lost, it must start again from an empty build folder. Until it ends, release 1.1 is signed off
-  on run 12, whose release 1.0 hand-off came from another clone, not on a
-  clean build.
-- Release 1.0's ECO keeps its full reroute, since 1.0 is released as it
-  is. Whether the routing of the 1.1 ECO could replace it is not yet
-  shown. In a trial (`make eco-trial`, runs/run-11.rst) release 1.0's
-  repair, with only its changed nets and two held neighbours routed again,
-  reached 0 router markers in six passes. It kept the routed block's setup
-  (+34.3 ps against +29.5 ps after the full reroute), and hold at FF
-  reached +10.0 ps against +8.7 ps. frozen, slack and LVS passed, but DRC
-  failed with 20 spacing errors. The held wires had lacked the router's
-  patches, which the flow now adds. The 1.1 ECO, run with them, passed
-  DRC with 0 errors both on the routed block (run 11) and on release 1.0's
-  hand-off (run 12). The trial was not run again with that change.
+- The timing models give the clock-to-output arc of `dec_epoch[0]` 4.0 ps
+  (SS) and 4.1 ps (FF) faster than the block's own timing at 5 fF. Its
+  output buffer stands 90 um inside the block, at the aligner, and the
+  23 fF wire to its east-edge pin has a resistance that the models' table,
+  indexed by the load at the pin, does not carry. `dec_epoch[1]` has the
+  same placement. The port still meets its budget: no output of the block
+  has less than 0.3 ns of setup slack at SS. Placing the port buffers at their pins needs a new
+  layout.
+- Hold at FF is +2.1 ps on the hand-off (+3.2 ps on the routed block),
+  below the flow's own 10 ps aim, and setup in func at SS is +15.8 ps
+  (+4.2 ps on the routed block), against +29.5 ps in release 1.0. The
+  worst setup path is the same as in release 1.0, from the redirect port
+  register through the merge to a rename slot register.
+- The ECO's setup repair sized up one cell, which legalisation moved one
+  row down. signoff/uoq_eco.toml lists it under `except` of its frozen
+  placement, since the ECO lets new and resized cells be placed anew.
+- The IDCODE is still 0x25551001. A tester cannot tell this layout from the
+  metal-only hand-off of release 1.1 below by the IDCODE.
+
+### Release 1.1's first hand-off, a metal-only ECO
+
+Release 1.1 was first made as a metal-only ECO on release 1.0's hand-off
+layout, which changed six pins of the TAP's capture logic for the new
+IDCODE. Run 12 signed it off (SIGNOFF PASS uoq_r11). It carries the five
+defects above. Its release run, run 13, ended unfinished when its machine
+was replaced. Its scripts stay in the tree but are no longer part of the
+build or CI: eco/r11 (the RTL and bench patches), flow/eco_r11.py,
+flow/eco_route.tcl, flow/eco_merge.py, flow/eco_wires.py and
+signoff/uoq_r11.toml, with the ECO trial's flow/eco_trial.py and
+flow/eco_trial_repair.tcl. They run at commit 295577d (`make r11`, `make
+eco-r11-bad`, `make eco-trial`, `make sim-revision-bad` and `make signoff`
+there). Its trial of routing only the changed nets of release 1.0's ECO
+reached 0 router markers but failed DRC before a fix to the held wires,
+and was not run again.
 
 ## Release 1.0
 
@@ -111,8 +105,8 @@ final DEF and netlist are byte for byte those of run 08. `make release`
 (`signoff run signoff/uoq_eco.toml -D variant=eco --release`) ended with
 SIGNOFF PASS on that build: 31 checks passed, among them lock and record
 (every figure equal to runs/signoff.csv), in func, shift and mbist at SS,
-TT and FF. `make check-views` read each hand-off view back. Commits after
-27dca32 change only documents and records.
+TT and FF. `make check-views` read each hand-off view back. Release 1.0
+rebuilds at that commit; later commits carry release 1.1's RTL.
 
 The hand-off is the ECO layout, which adds 89 hold buffers and 5 slew
 buffers to the routed block and routes it again. The routed block without
@@ -174,32 +168,30 @@ doc/floorplan.rst derives them, and views/uoq_bumps.txt is the bump view.
 ## Targets
 
 The table gives each target of the specification against the figure of
-release 1.1's sign-off, run 12 (runs/run-12.rst), on its hand-off layout
-(the ECO stage of commit 9d1a47e). Release 1.0's release run, run 10 at
-commit 27dca32, gave the same figures, but for the IDCODE. Release 1.1's
-own release run (run 13) is not yet complete.
+release 1.1's sign-off on its hand-off layout, run 14 (the ECO layout of
+the repaired RTL).
 
 | Target | Limit | Release figure | Measured by |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +29.5 ps (func); +62.2 ps (mbist); +3.829 ns (shift) | sign-off |
-| Hold at SS and FF | no negative slack | +28.1 ps at SS, +8.7 ps at FF, in every mode; lockup steps in shift at least +4.77 ns | sign-off; lockup steps in run 09 |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.36%, VSS 2.05%; at 1.25 x: VDD 1.70%, VSS 2.56% | sign-off, scaled by scripts/ir_report.py |
-| SLVT share | at most 32% of instances | 13.9% (6,629 of 47,859 cells) | make check-floorplan |
-| Longest scan chain | within 5% of the mean | 699 against a mean of 698.9 (+0.02%) | make check-floorplan |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +15.8 ps (func); +87.3 ps (mbist); +4.587 ns (shift) | sign-off |
+| Hold at SS and FF | no negative slack | func +25.6 ps at SS, +2.1 ps at FF; every mode at least +2.1 ps | sign-off |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.40%, VSS 2.11%; at 1.25 x: VDD 1.75%, VSS 2.63% | sign-off, scaled by scripts/ir_report.py |
+| SLVT share | at most 32% of instances | 15.1% (7,307 of 48,510 cells) | make check-floorplan |
+| Longest scan chain | within 5% of the mean | 702 against a mean of 701.5 (+0.07%) | make check-floorplan |
 | Latency, byte to window | at most 7 cycles | 6 | sign-off bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | sign-off bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | sign-off bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | sign-off bench, test=single |
-| Starting utilization | 48% | 48.0% | make check-floorplan |
-| Instances | about 50,000 | 47,873: 47,859 cells without taps, fill and decap, and 14 macros | make check-floorplan |
+| Starting utilization | 48% | 48.1% | make check-floorplan |
+| Instances | about 50,000 | 48,524: 48,510 cells without taps, fill and decap, and 14 macros | make check-floorplan |
 | Scan shift on the final netlist | every chain shifts | PASS: 8 chains, 128 bits through each | make sim-scan |
 | TAP on the final netlist | IEEE 1149.1 instructions | PASS: IDCODE 0x25551001, BYPASS, Capture-IR | make sim-tap |
 | BIST on the final netlist | March C- on the 14 macros | PASS: fail flags 0x0000 | make sim-bist |
 | Four-state start-up | no unknown control output after reset | PASS on the RTL and on the netlist | make sim-start |
 
 Coverage (every line and branch) and mutants passed in the same sign-off:
-27 of 30 mutants caught, and 17 of 20 of the control mutants
-(doc/verification.rst, 2.1).
+27 of 30 mutants caught, and 17 of 20 of the control mutants (verification
+plan, 2.1). Power on the workload is 43.57 mW at TT.
 
 ## Layout
 
@@ -222,9 +214,8 @@ Coverage (every line and branch) and mutants passed in the same sign-off:
 The project needs the installed `signoff` command, which is its sign-off,
 with OpenROAD and the OpenROAD flow scripts ($FLOW_HOME, platform asap7),
 Yosys with read_slang, Verilator, Icarus Verilog, KLayout, patch and
-Python 3. Only SIGNOFF PASS from `signoff run` on a hand-off's configuration
-is a sign-off: signoff/uoq_eco.toml for release 1.0 and signoff/uoq_r11.toml
-for release 1.1.
+Python 3. Only SIGNOFF PASS from `signoff run` on the hand-off's
+configuration, signoff/uoq_eco.toml, is a sign-off.
 
 ## Commands
 
@@ -240,27 +231,19 @@ database and the floorplan check on a bad input. Other targets:
 |---|---|
 | make place | synthesis, floorplan, power grid, scan, placement |
 | make final | clock tree, routing, fill, final report and GDS |
-| make eco | release 1.0's ECO on the routed block: hold and slew repair on its extracted parasitics, then routing again |
-| make r11-source | release 1.1's RTL, benches and models: a copy with eco/r11's patches applied |
-| make synth_r11 | release 1.1's RTL synthesized, for the sign-off's equivalence check |
-| make r11 | release 1.1's metal-only ECO on release 1.0's hand-off |
-| make eco-r11-bad | the same edit on its own result, expected to fail |
-| make eco-trial | trial: release 1.0's repair with only its changed nets routed again |
-| make sim-revision-bad | each release's TAP test on the other release's RTL, expected to fail |
+| make eco | the ECO on the routed block, which is the hand-off: hold and slew repair on its extracted parasitics, then routing again |
 | make views | hand-off views, with the drop report at 1.25 x peak load |
 | make check-views | each view read back by KLayout, OpenROAD or OpenSTA, one PASS or FAIL line a view |
 | make check-views-bad | the same check on an abstract with a pin left out and an obstruction over the keep-out, expected to fail |
 | make release | the sign-off command with the release bars (`--release`) on the hand-off |
 | make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
-| make signoff | everything to GDS and through both ECOs, then the sign-off command, the views, their check and the project's checks on release 1.1 (HANDOFF=eco stops at release 1.0, HANDOFF=base at the routed block; SIGNOFF_FLAGS=--record writes a configuration's first figures) |
+| make signoff | everything to GDS and through the ECO, then the sign-off command, the views, their check and the project's checks on the hand-off (HANDOFF=base stops at the routed block; SIGNOFF_FLAGS=--record writes a configuration's figures) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
 | make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`.ci/run`, which runs `make -j2 ci`) passed in 24 min 19 s in a fresh
-clone with an empty HOME at commit ff97f9e, with the default thread counts
+CI (`.ci/run`, which runs `make -j2 ci`) passed in 7 min 01 s in a fresh
+clone with an empty HOME at commit 5609946, with the default thread counts
 (NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command), at low
-priority beside a sign-off run and a rebuild on a machine about half as
-fast as run 10's. At commit 6991dcb, alone on the faster machine, it took
-8 min 42 s.
+priority beside the ECO stage of run 14.
