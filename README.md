@@ -11,8 +11,8 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the hand-off layout of release 1.1 (run 14), with the standard cells coloured by unit, the byte-queue
-macro pairs in the north band and the micro-op bank pairs below them, each
+The picture shows the hand-off layout of release 1.1 (run 14), with the
+standard cells coloured by unit, the byte-queue macro pairs in the north band and the micro-op bank pairs below them, each
 marked by queue, thread and bank, the PLL keep-out at the south-east corner
 and the seven supply bumps. Most synthesized cells carry no unit in their
 names, so each takes the unit of most of its neighbours on small nets. It
@@ -49,6 +49,10 @@ pulled in, and `make signoff SIGNOFF_FLAGS=--record` ran from commit
 - SIGNOFF PASS uoq on the routed block (29 checks passed) and SIGNOFF
   PASS uoq_eco on the ECO layout, the hand-off, with the release bars
   (`make release`, 31 checks passed, lock and record among them).
+- `make signoff` itself ended with "failed: signoff check-views". Its
+  sign-off failed only on frozen, at the one cell that the ECO had sized
+  up and moved, which uoq_eco.toml now lists (below); `make release` ran
+  after that change.
 - crossings passed in both, with the functional-mode reset waiver limited
   to the reset synchronizers' stages.
 - The scan, TAP (IDCODE 0x25551001), BIST and four-state start-up
@@ -65,8 +69,8 @@ Open or weak:
   23 fF wire to its east-edge pin has a resistance that the models' table,
   indexed by the load at the pin, does not carry. `dec_epoch[1]` has the
   same placement. The port still meets its budget: no output of the block
-  has less than 0.3 ns of setup slack at SS. Placing the port buffers at their pins needs a new
-  layout.
+  has less than 0.3 ns of setup slack at SS. Placing the port buffers
+  at their pins needs a new layout.
 - Hold at FF is +2.1 ps on the hand-off (+3.2 ps on the routed block),
   below the flow's own 10 ps aim, and setup in func at SS is +15.8 ps
   (+4.2 ps on the routed block), against +29.5 ps in release 1.0. The
