@@ -93,7 +93,8 @@ $(eval $(call stage,floorplan,$(COMMON) flow/floorplan.mk flow/geometry.tcl \
 
 # The floorplan places every pin, so the two steps that would place them
 # before global placement are copies
-$(eval $(call inputs,global_place,$(COMMON) flow/place.mk flow/scan.tcl flow/scan_stitch.tcl,\
+$(eval $(call inputs,global_place,$(COMMON) flow/place.mk flow/scan.tcl flow/scan_stitch.tcl \
+  flow/global_place_post.tcl flow/port_buffers.tcl,\
   floorplan,$(RESULTS)/3_3_place_gp.odb))
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.hash $(STAMPS)/floorplan.done
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
