@@ -6,19 +6,19 @@ uoq,bench_power_to_ns,723.6
 uoq,bench_uop_to_slot_cycles,5
 uoq,bench_uops_per_kcycle_1t,4000
 uoq,bench_uops_per_kcycle_2t,6000
-uoq,cell_area_um2,6703.36
+uoq,cell_area_um2,6677.04
 uoq,core_area_um2,20273.6
 uoq,die_area_um2,20930.6
 uoq,excepted_endpoints,1082
 uoq,exceptions,21
-uoq,hold_slack_ns,0.003222
+uoq,hold_slack_ns,0.00517
 uoq,max_delays_ns,11.111
 uoq,period_ns,1.111
-uoq,power_mw,43.5624
-uoq,setup_slack_ns,0.004237
+uoq,power_mw,43.5251
+uoq,setup_slack_ns,-0.011052
 uoq,synth_cells,44759
 uoq,timed_endpoints,37592
-uoq,wire_length_um,410310
+uoq,wire_length_um,410294
 uoq_eco,bench_byte_to_window_cycles,6
 uoq_eco,bench_cycles,1379
 uoq_eco,bench_power_from_ns,502.5
@@ -26,19 +26,19 @@ uoq_eco,bench_power_to_ns,723.6
 uoq_eco,bench_uop_to_slot_cycles,5
 uoq_eco,bench_uops_per_kcycle_1t,4000
 uoq_eco,bench_uops_per_kcycle_2t,6000
-uoq_eco,cell_area_um2,6714.06
+uoq_eco,cell_area_um2,6690.44
 uoq_eco,core_area_um2,20273.6
 uoq_eco,die_area_um2,20930.6
 uoq_eco,excepted_endpoints,1082
 uoq_eco,exceptions,21
-uoq_eco,hold_slack_ns,0.002117
+uoq_eco,hold_slack_ns,0.009036
 uoq_eco,max_delays_ns,11.111
 uoq_eco,period_ns,1.111
-uoq_eco,power_mw,43.5735
-uoq_eco,setup_slack_ns,0.015821
+uoq_eco,power_mw,43.5425
+uoq_eco,setup_slack_ns,0.026356
 uoq_eco,synth_cells,44759
 uoq_eco,timed_endpoints,37592
-uoq_eco,wire_length_um,410154
+uoq_eco,wire_length_um,410232
 uoq_r11,bench_byte_to_window_cycles,6
 uoq_r11,bench_cycles,1370
 uoq_r11,bench_power_from_ns,502.5

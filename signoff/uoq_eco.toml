@@ -7,10 +7,8 @@
 include = ["signoff/uoq.toml"]
 
 # The ECO adds and resizes cells and moves no other cell, keeps the clock
-# tree and leaves the ports, pins and outline alone. The setup repair sized
-# up _49027_, which legalisation then placed one row lower.
+# tree and leaves the ports, pins and outline alone.
 [frozen]
 start  = "build/flow/results/asap7/uoq/base/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_49027_"]
-reason = "hold and slew ECO on the routed block; new and resized cells may be placed anew, and _49027_ is the one resized cell that moved"
+reason = "hold and slew ECO on the routed block; new and resized cells may be placed anew"
