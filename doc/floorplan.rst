@@ -88,6 +88,13 @@ West           ``apb_*``, ``pclk``, ``presetn``, ``tap_*``, ``tck``,
                ``trst_n``, ``scan_*``
 =============  ================================================================
 
+The flow puts one buffer on each port net. After global placement,
+flow/port_buffers.tcl moves each of these 1,568 buffers to its pin, and
+detailed placement legalises it there. The wire between the logic and the
+edge then lies between the logic and the buffer, inside the arcs of the
+block's timing models. In run 15's hand-off no output's port net reaches
+further than 3.7 um from its pin (scripts/port_nets.tcl).
+
 4 Power grid and bumps
 ======================
 

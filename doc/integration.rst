@@ -8,11 +8,11 @@ of one core. It is delivered as one flat ASAP7 hard block per core, with a
 an IEEE 1149.1 TAP. Its supply enters only at package bumps over the block.
 
 This datasheet covers release 1.1, whose hand-off is the ECO layout of
-its RTL laid out by run 14 and signed off there, and release 1.0 (section
+its RTL laid out by run 15 and signed off there, and release 1.0 (section
 11). The port and register behaviour is specified in the Jejune-UOQ
 interface, which is cited here by section. Measured figures are from run
 10, release 1.0's release run, unless another run is named. Section 11
-gives the figures that run 14 measured for release 1.1.
+gives the figures that run 15 measured for release 1.1.
 
 1 Outline and keep-out
 ======================
@@ -544,7 +544,10 @@ are copied beside them into constraints/. The IR report gives the static
 drop at 1.25 times peak-load power.
 
 The timing models assume an ideal edge and no driver at the ports, so the
-chip times its own drivers. At SS the constraints' BUFx2 drivers move an
+chip times its own drivers. Each port's buffer stands beside its pin, so
+the wire from the block's logic to its edge is timed inside the models'
+arcs, and the load that the chip puts on an output meets a port net of a
+few um. At SS the constraints' BUFx2 drivers move an
 arc 11 to 16 ps from the model's value. ``write_timing_model`` writes VDD
 and VSS as plain pins, not as supply pins.
 
@@ -590,7 +593,7 @@ Release  IDCODE      Hand-off layout
 =======  ==========  =========================================================
 1.0      0x15551001  Timing ECO on the routed block, signed off by run 10
 1.1      0x25551001  Timing ECO on the routed block of the 1.1 RTL, signed
-                     off by run 14
+                     off by run 15
 =======  ==========  =========================================================
 
 Release 1.1 behaves as the interface gives it, which differs from release
@@ -599,27 +602,18 @@ alternate priority (2.3), the beat left on the fetch port at a redirect
 (2.5) and the cycle from which a window counts as outstanding (2.2). Its
 layout was made anew by the flow, with the same floorplan, so every view
 is replaced. The outline, keep-out and bumps of sections 1 and 7 are
-unchanged, and the pin tables of section 2, printed from run 14's hand-off
+unchanged, and the pin tables of section 2, printed from run 15's hand-off
 by scripts/pin_table.tcl, are the same line for line. The figures that
 differ are given in this table.
 
 ============================  ===================  ===================
-Figure                        1.0 (run 10)         1.1 (run 14)
+Figure                        1.0 (run 10)         1.1 (run 15)
 ============================  ===================  ===================
-Setup at SS, func             +29.5 ps             +15.8 ps
-Hold at FF, func              +8.7 ps              +2.1 ps
-Power, workload at TT         43.35 mW             43.57 mW
-Drop at 1 x, VDD / VSS        1.36% / 2.05%        1.40% / 2.11%
-Drop at 1.25 x, VDD / VSS     1.70% / 2.56%        1.75% / 2.63%
-Cells without taps and fill   47,859               48,510
+Setup at SS, func             +29.5 ps             +26.4 ps
+Hold at FF, func              +8.7 ps              +9.0 ps
+Power, workload at TT         43.35 mW             43.54 mW
+Drop at 1 x, VDD / VSS        1.36% / 2.05%        1.60% / 2.06%
+Drop at 1.25 x, VDD / VSS     1.70% / 2.56%        2.01% / 2.58%
+Cells without taps and fill   47,859               48,265
 Scan chain lengths            698 and 699          701 and 702
 ============================  ===================  ===================
-
-In release 1.1's timing models, the clock-to-output arc of ``dec_epoch[0]``
-is 4.0 ps (SS) and 4.1 ps (FF) faster than the block's own timing at 5 fF,
-because its output buffer stands 90 um from its east-edge pin and the
-models leave out that wire's resistance. ``dec_epoch[1]`` is driven from
-the same place. The integrating level should allow 5 ps on these two
-outputs, which meet their budget of section 4 at the block with at least
-0.3 ns of setup slack at SS. The other arcs that the views check compares
-are within 0.3 ps.

@@ -306,13 +306,11 @@ release 1.0 RTL and benches, and the patches that made release 1.1's first
 hand-off from them, run at commit 295577d, where ``make sim-revision-bad``
 checks that each release's TAP test fails on the other release's RTL.
 
-Run 14 laid the 1.1 RTL out and signed off its hand-off. The sign-off
+Run 15 laid the 1.1 RTL out and signed off its hand-off. The sign-off
 command's bench (12 runs, 17 items), coverage (100% of lines and
 branches), mutants (27 of 30 and 17 of 20 control mutants caught, with the
 survivors of 2.1) and gate-level simulation passed on it, and ``make sim``
 passed on its final netlist: sim_scan (8 chains, 702 flops in the longest,
 128 bits through each), sim_tap (IDCODE 0x25551001), sim_bist (fail flags
 0x0000) and sim_start on the RTL and the netlist. ``make check-floorplan``
-passed all 13 checks, and ``make check-views`` 10 of 12 views: both timing
-models miss the 2 ps bound on the ``dec_epoch[0]`` arc by 2.0 and 2.1 ps
-(integration datasheet, 11).
+passed all 13 checks, and ``make check-views`` all 12 views.

@@ -57,6 +57,13 @@ Run    Commit   Stage       HEAD_DEPTH  WNS (ps)  TNS (ps)  Hold      Over-  DRC
                 ECO,
                 sign-off,
                 release
+15     316ba87  port        16          +26.4     0         +9.0      0      0       6,690
+       55ea1ae  buffers
+                at pins,
+                laid out,
+                ECO,
+                sign-off,
+                release
 =====  =======  ==========  ==========  ========  ========  ========  =====  ======  =========
 
 The figures of runs 05 to 10 are sign-off's on the routed block (setup at
@@ -86,4 +93,9 @@ from an empty build folder, ended unfinished in release 1.0's ECO stage
 when its machine was replaced (runs/run-13.rst). Run 14 laid out release
 1.1's RTL with its five repairs from an empty build folder, ran the ECO
 stage, and signed the ECO layout off with the release bars; its setup and
-hold are the ECO layout's (runs/run-14.rst).
+hold are the ECO layout's (runs/run-14.rst). Its hand-off failed the view check on
+one timing-model arc. Run 15 laid release 1.1 out again with each port
+buffer placed at its pin, from global placement on, and its ECO layout,
+which replaces run 14's as the hand-off, passed ``make signoff`` as a
+whole and the release bars; its setup and hold are the ECO layout's
+(runs/run-15.rst).

@@ -11,7 +11,7 @@ package bumps.
 
 ![Routed block](runs/uoq_routed.png)
 
-The picture shows the hand-off layout of release 1.1 (run 14), with the
+The picture shows the hand-off layout of release 1.1 (run 15), with the
 standard cells coloured by unit, the byte-queue macro pairs in the north band and the micro-op bank pairs below them, each
 marked by queue, thread and bank, the PLL keep-out at the south-east corner
 and the seven supply bumps. Most synthesized cells carry no unit in their
@@ -37,48 +37,40 @@ Each test fails on the RTL before the mends and passes on this one
 (verification plan, 1.2; the failure lines are in the record of run 14).
 
 The repairs add and rewire registers in five units, so the block was laid
-out again by the flow from this RTL rather than changed in metal. In run 14
-a fresh clone of commit 1a63adc with an empty build folder ran `make eco`:
-synthesis to the routed block in 1 h 30 min (detailed routing 1 h 13 min,
-0 markers after seven passes), then the ECO stage in 1 h 21 min (16 slew
-buffers, 96 hold buffers, one cell sized up, and every signal net routed
-again to 0 markers). Later commits that change no stage input were then
-pulled in, and `make signoff SIGNOFF_FLAGS=--record` ran from commit
-5609946, then `make release` from commit 47de4e3:
+out again by the flow from this RTL rather than changed in metal. The flow
+puts each port buffer beside its pin after global placement
+(flow/port_buffers.tcl), so that the wire from the logic to the edge lies
+inside the timing models' arcs. Run 15 built this layout from commit
+316ba87 (runs/run-15.rst) in a copy of run 14's build folder, whose
+stage stamps kept synthesis and the floorplan and ran the flow again from
+global placement: to the routed block in 1 h 27 min (detailed routing 0
+markers after seven passes), then the ECO stage in 1 h 30 min (11 slew
+buffers, 159 hold buffers, one cell swapped to a faster Vt, and every
+signal net routed again to 0 markers). Commit 55ea1ae took its recorded
+figures into runs/signoff.csv, and at that commit:
 
-- SIGNOFF PASS uoq on the routed block (29 checks passed) and SIGNOFF
-  PASS uoq_eco on the ECO layout, the hand-off, with the release bars
-  (`make release`, 31 checks passed, lock and record among them).
-- `make signoff` itself ended with "failed: signoff check-views". Its
-  sign-off failed only on frozen, at the one cell that the ECO had sized
-  up and moved, which uoq_eco.toml now lists (below); `make release` ran
-  after that change.
-- crossings passed in both, with the functional-mode reset waiver limited
-  to the reset synchronizers' stages.
-- The scan, TAP (IDCODE 0x25551001), BIST and four-state start-up
-  simulations passed on the hand-off netlist, and `make check-floorplan`
-  passed all 13 checks.
-- `make check-views` passed 10 of its 12 views. Both Liberty models miss
-  its 2 ps bound on one arc (below).
+- `make signoff` on the ECO layout, the hand-off, ended with "every check
+  passed": SIGNOFF PASS uoq_eco (31 checks), the views, `make check-views`
+  (12 of 12 views; each timing model within 0.4 ps of the block on every
+  arc that it compares), `make check-floorplan` (13 of 13) and the scan,
+  TAP (IDCODE 0x25551001), BIST and four-state start-up simulations on the
+  hand-off netlist.
+- `make release` gave SIGNOFF PASS uoq_eco with the release bars: 31 checks
+  passed, lock and record (22 of 22 figures equal to runs/signoff.csv)
+  among them.
 
 Open or weak:
 
-- The timing models give the clock-to-output arc of `dec_epoch[0]` 4.0 ps
-  (SS) and 4.1 ps (FF) faster than the block's own timing at 5 fF. Its
-  output buffer stands 90 um inside the block, at the aligner, and the
-  23 fF wire to its east-edge pin has a resistance that the models' table,
-  indexed by the load at the pin, does not carry. `dec_epoch[1]` has the
-  same placement. The port still meets its budget: no output of the block
-  has less than 0.3 ns of setup slack at SS. Placing the port buffers
-  at their pins needs a new layout.
-- Hold at FF is +2.1 ps on the hand-off (+3.2 ps on the routed block),
-  below the flow's own 10 ps aim, and setup in func at SS is +15.8 ps
-  (+4.2 ps on the routed block), against +29.5 ps in release 1.0. The
-  worst setup path is the same as in release 1.0, from the redirect port
-  register through the merge to a rename slot register.
-- The ECO's setup repair sized up one cell, which legalisation moved one
-  row down. signoff/uoq_eco.toml lists it under `except` of its frozen
-  placement, since the ECO lets new and resized cells be placed anew.
+- The routed block before the ECO misses setup at SS by 11.1 ps on 8
+  endpoints, from the flush unit's `uop_thread_q` to the write data of a
+  micro-op queue macro, so its own sign-off (`signoff run
+  signoff/uoq.toml -D variant=base`) ended SIGNOFF FAIL on slack alone,
+  with 28 checks passed. It is not the hand-off: the ECO stage repairs
+  setup on the extracted parasitics, and the hand-off has +26.4 ps.
+- Hold at FF is +9.0 ps on the hand-off, 1.0 ps under the flow's own 10 ps
+  aim. The worst setup path at SS (+26.4 ps) is the one of release 1.0,
+  from the redirect port register through the merge to a rename slot
+  register.
 - The IDCODE is still 0x25551001. A tester cannot tell this layout from the
   metal-only hand-off of release 1.1 below by the IDCODE.
 
@@ -172,22 +164,22 @@ doc/floorplan.rst derives them, and views/uoq_bumps.txt is the bump view.
 ## Targets
 
 The table gives each target of the specification against the figure of
-release 1.1's sign-off on its hand-off layout, run 14 (the ECO layout of
-the repaired RTL).
+release 1.1's sign-off on its hand-off layout, run 15 (the ECO layout of
+the repaired RTL, `make release` at commit 55ea1ae).
 
 | Target | Limit | Release figure | Measured by |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +15.8 ps (func); +87.3 ps (mbist); +4.587 ns (shift) | sign-off |
-| Hold at SS and FF | no negative slack | func +25.6 ps at SS, +2.1 ps at FF; every mode at least +2.1 ps | sign-off |
-| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.40%, VSS 2.11%; at 1.25 x: VDD 1.75%, VSS 2.63% | sign-off, scaled by scripts/ir_report.py |
-| SLVT share | at most 32% of instances | 15.1% (7,307 of 48,510 cells) | make check-floorplan |
+| Setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +26.4 ps (func); +87.4 ps (mbist); +3.785 ns (shift) | sign-off |
+| Hold at SS and FF | no negative slack | func +24.0 ps at SS, +9.0 ps at FF; every mode at least +9.0 ps | sign-off |
+| Static IR drop at 1.25 x peak load | 3% per rail (2.4% at 1 x) | at 1 x: VDD 1.60%, VSS 2.06%; at 1.25 x: VDD 2.01%, VSS 2.58% | sign-off, scaled by scripts/ir_report.py |
+| SLVT share | at most 32% of instances | 15.1% (7,299 of 48,265 cells) | make check-floorplan |
 | Longest scan chain | within 5% of the mean | 702 against a mean of 701.5 (+0.07%) | make check-floorplan |
 | Latency, byte to window | at most 7 cycles | 6 | sign-off bench, test=latency |
 | Latency, micro-op to slot | at most 7 cycles | 5 | sign-off bench, test=latency |
 | Throughput, two threads | 6000 per 1000 cycles | 6000 | sign-off bench, test=workload |
 | Throughput, one thread | 4000 per 1000 cycles | 4000 | sign-off bench, test=single |
 | Starting utilization | 48% | 48.1% | make check-floorplan |
-| Instances | about 50,000 | 48,524: 48,510 cells without taps, fill and decap, and 14 macros | make check-floorplan |
+| Instances | about 50,000 | 48,279: 48,265 cells without taps, fill and decap, and 14 macros | make check-floorplan |
 | Scan shift on the final netlist | every chain shifts | PASS: 8 chains, 128 bits through each | make sim-scan |
 | TAP on the final netlist | IEEE 1149.1 instructions | PASS: IDCODE 0x25551001, BYPASS, Capture-IR | make sim-tap |
 | BIST on the final netlist | March C- on the 14 macros | PASS: fail flags 0x0000 | make sim-bist |
@@ -195,7 +187,7 @@ the repaired RTL).
 
 Coverage (every line and branch) and mutants passed in the same sign-off:
 27 of 30 mutants caught, and 17 of 20 of the control mutants (verification
-plan, 2.1). Power on the workload is 43.57 mW at TT.
+plan, 2.1). Power on the workload is 43.54 mW at TT.
 
 ## Layout
 
@@ -207,7 +199,7 @@ plan, 2.1). Power on the workload is 43.57 mW at TT.
 | constraints/ | SDC: the flow file uoq.sdc and one file per mode (func, shift, mbist) |
 | flow/ | OpenROAD flow scripts' configuration and the block's hook scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
-| scripts/ | floorplan and scan target check, views check, pin table, drop report at 1.25 x peak load |
+| scripts/ | floorplan and scan target check, views check, pin table, port-net report, drop report at 1.25 x peak load |
 | tests/ | netlist simulations and their bad inputs |
 | views/ | bump view |
 | doc/ | specification, interface, integration datasheet, floorplan, verification plan, review |
