@@ -346,7 +346,7 @@ CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_CORES   ?= 4
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-early check-floorplan-bad
+ci: ci-function ci-early check-floorplan-bad sim-bist-map sim-bist-map-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/uoq.toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci

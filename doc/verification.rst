@@ -192,7 +192,7 @@ uop_to_slot_cycles          5         <= 7     Micro-op on the port to its slot
 ``signoff run signoff/uoq.toml`` runs the bench on the RTL and on the
 netlists, coverage, mutants, equivalence, crossings, timing, layout and the
 decks. CI runs the lock, design, bench, coverage and mutants checks on every
-landing. The state of each check is in the README and in signoff/pending.
+landing, and the BIST fault map of 3. The state of each check is in the README and in signoff/pending.
 
 2.1 Surviving mutants
 ---------------------
@@ -252,6 +252,9 @@ Scan shift through       make sim-scan        a chain cut after 100 flops; a
 every chain                                   flop's scan enable tied low
 TAP instructions         make sim-tap         ``tap_tdo_en`` tied high
 BIST through the TAP     make sim-bist        a macro model with a stuck bit
+BIST fail flag of each   make sim-bist-map    micro-op queue 1's compare
+macro, on the RTL                             removed; the same compare tied
+                                              to 0
 Four-state start-up      make sim-start       ``fetch_pick`` without its reset
 Floorplan and scan       make check-          a macro turned, a pin moved, a
 targets                  floorplan            cell and a wire over the keep-out
@@ -262,6 +265,20 @@ Hand-off views read      make check-views     an abstract with ``fetch_valid``
 back                                          left out and an obstruction over
                                               the keep-out on M3
 =======================  ===================  ==================================
+
+The BIST fault map runs the BIST test of the netlist bench on the RTL with
+the stuck-cell model of the macro, 14 times, each time with the stuck cell
+in another macro, and expects the MBIST register to capture that macro's
+flag and no other (interface, 4.2). The sign-off command's bench cannot
+show a fault in the engine's compare: it runs on the fault-free macro
+model and does not reach inside the block, so every fail flag stays 0
+whether its compare works or not, and no port differs. CI runs the map and
+its bad inputs. In ``make sim-bist-map`` on the RTL of the commit that added
+the map, all 14 runs passed in 6 s. In ``make sim-bist-map-bad``, with
+micro-op queue 1's compare removed all 14 failed, because Icarus leaves the
+unassigned flags unknown and the unknown reaches ``tap_tdo``; with that
+compare tied to 0 the four runs of micro-op queue 1 failed, each on fail
+flags 0x0000 where one of 0x0400 to 0x2000 was expected.
 
 The floorplan check covers utilization, the SLVT share, the keep-out, the
 bumps, pin sides and order, macro orientation, routing layers, and the scan

@@ -1,5 +1,6 @@
 # ============================================================================
-# sim.mk : scan, TAP, BIST and start-up simulations of the netlist
+# sim.mk : scan, TAP, BIST and start-up simulations of the netlist, and the
+#          BIST fault map on the RTL
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -34,10 +35,11 @@ endif
 
 .PHONY: sim sim-scan sim-tap sim-bist sim-start sim-database
 .PHONY: sim-bad sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad
+.PHONY: sim-bist-map sim-bist-map-bad
 
-sim: sim-scan sim-tap sim-bist sim-start
+sim: sim-scan sim-tap sim-bist sim-bist-map sim-start
 
-sim-bad: sim-scan-bad sim-tap-bad sim-bist-bad sim-start-bad
+sim-bad: sim-scan-bad sim-tap-bad sim-bist-bad sim-bist-map-bad sim-start-bad
 
 # ============================================================================
 # Models and netlists
@@ -161,6 +163,77 @@ sim-bist-bad: $(SIM_DIR)/stuck/sim.vvp
 	  $(SIM_RUN) $(SIM_DIR)/stuck/bist.log vvp -n $< +test=bist $(SIM_STUCK),\
 	  fail flags 0x1000 (u_uopq1 bank 2))
 	$(SIM_RUN) $(SIM_DIR)/stuck/bist_expected.log vvp -n $< +test=bist $(SIM_STUCK) +expect_fail=1000
+
+# ============================================================================
+# BIST fault map on the RTL
+# ============================================================================
+
+# The sign-off bench runs on the fault-free macro model and does not reach
+# inside the block, so no run of it can set a fail flag, and a flag that
+# never sets looks the same as one that works. Here the RTL runs with the
+# stuck-cell model, once for each of the 14 macros with that macro's cell
+# stuck, and each run must capture exactly that macro's flag in the MBIST
+# register (interface, 4.2: flag 0 is u_byteq0 bank 0, flag 13 u_uopq1
+# bank 3).
+SIM_MAP_MACROS := u_byteq0.u_bank0 u_byteq0.u_bank1 u_byteq0.u_bank2 \
+                  u_byteq1.u_bank0 u_byteq1.u_bank1 u_byteq1.u_bank2 \
+                  u_uopq0.u_bank0 u_uopq0.u_bank1 u_uopq0.u_bank2 u_uopq0.u_bank3 \
+                  u_uopq1.u_bank0 u_uopq1.u_bank1 u_uopq1.u_bank2 u_uopq1.u_bank3
+
+# $(1) compiled bench, $(2) folder for the logs; one run per macro, then a
+# verdict line over all 14
+define sim_bist_map
+@mkdir -p $(2)
+@failed=0; missed=""; flag=0; \
+for macro in $(SIM_MAP_MACROS); do \
+  expected=$$(printf '%04x' $$((1 << flag))); \
+  line=$$($(SIM_RUN) $(2)/bist_flag$$flag.log vvp -n $(1) +test=bist \
+          +stuck_macro=$$macro.u_ram +expect_fail=$$expected) || \
+    { failed=$$((failed + 1)); missed="$$missed $$flag"; }; \
+  echo "flag $$flag, $$macro stuck: $$line"; \
+  flag=$$((flag + 1)); \
+done; \
+if [ $$flag -ne 14 ]; then \
+  echo "FAIL  sim_bist_map  $$flag macros listed, expected 14"; exit 1; \
+elif [ $$failed -ne 0 ]; then \
+  echo "FAIL  sim_bist_map  $$failed of 14 runs did not capture exactly the flag of their stuck macro (missed flags$$missed)"; exit 1; \
+else \
+  echo "PASS  sim_bist_map  14 of 14 runs captured exactly the flag of their stuck macro"; \
+fi
+endef
+
+$(SIM_DIR)/rtl_stuck/sim.vvp: $(call sim_inputs,$(SIM_RTL) $(SIM_GATE) $(SIM_BENCH)) tests/cases/fakeregfile_64x64_stuck.sv
+	$(call sim_compile,$(SIM_RTL) tests/cases/fakeregfile_64x64_stuck.sv $(SIM_GATE))
+
+sim-bist-map: $(SIM_DIR)/rtl_stuck/sim.vvp
+	$(call sim_bist_map,$<,$(SIM_DIR)/rtl_stuck)
+
+# The same runs on a compiled bench that is named, for the bad inputs
+.PHONY: sim-bist-map-run
+sim-bist-map-run:
+	@test -f "$(SIM_MAP_BENCH)" || { echo "FAIL  sim_bist_map  no bench '$(SIM_MAP_BENCH)'"; exit 1; }
+	$(call sim_bist_map,$(SIM_MAP_BENCH),$(dir $(SIM_MAP_BENCH)))
+
+# Bad inputs: the RTL with micro-op queue 1's compare removed, or tied to 0.
+# Icarus leaves the unassigned flags unknown, which reaches tap_tdo in every
+# run; a two-state simulator or synthesis may give them 0 instead, as the
+# second case does, and then only the four runs of that queue fail.
+SIM_MAP_CASES := bist_uopq1_dropped bist_uopq1_zero
+
+$(SIM_MAP_CASES:%=$(SIM_DIR)/%/uoq_mbist.sv): $(SIM_DIR)/%/uoq_mbist.sv: $(call sim_inputs,$(SIM_SOURCE)rtl/uoq_mbist.sv) tests/cases/%.patch
+	@mkdir -p $(@D)
+	patch -s -o - $(SIM_SOURCE)rtl/uoq_mbist.sv tests/cases/$*.patch > $@
+
+$(SIM_MAP_CASES:%=$(SIM_DIR)/%/sim.vvp): $(SIM_DIR)/%/sim.vvp: $(SIM_DIR)/%/uoq_mbist.sv $(call sim_inputs,$(SIM_RTL) $(SIM_GATE) $(SIM_BENCH)) tests/cases/fakeregfile_64x64_stuck.sv
+	$(call sim_compile,$(filter-out $(SIM_SOURCE)rtl/uoq_mbist.sv,$(SIM_RTL)) $< tests/cases/fakeregfile_64x64_stuck.sv $(SIM_GATE))
+
+sim-bist-map-bad: $(SIM_MAP_CASES:%=$(SIM_DIR)/%/sim.vvp)
+	$(call sim_expect_fail,$(SIM_DIR)/bist_uopq1_dropped/result.log,\
+	  $(MAKE) --no-print-directory sim-bist-map-run SIM_MAP_BENCH=$(SIM_DIR)/bist_uopq1_dropped/sim.vvp,\
+	  14 of 14 runs)
+	$(call sim_expect_fail,$(SIM_DIR)/bist_uopq1_zero/result.log,\
+	  $(MAKE) --no-print-directory sim-bist-map-run SIM_MAP_BENCH=$(SIM_DIR)/bist_uopq1_zero/sim.vvp,\
+	  4 of 14 runs did not capture exactly the flag of their stuck macro (missed flags 10 11 12 13))
 
 # The RTL with the fetch_pick register's reset taken out
 $(SIM_DIR)/start_lost_reset/uoq_steer.sv: $(call sim_inputs,$(SIM_SOURCE)rtl/uoq_steer.sv) tests/cases/start_lost_reset.patch

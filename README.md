@@ -200,7 +200,7 @@ plan, 2.1). Power on the workload is 43.54 mW at TT.
 | flow/ | OpenROAD flow scripts' configuration and the block's hook scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
 | scripts/ | floorplan and scan target check, views check, pin table, port-net report, drop report at 1.25 x peak load |
-| tests/ | netlist simulations and their bad inputs |
+| tests/ | netlist simulations, the BIST fault map on the RTL, and their bad inputs |
 | views/ | bump view |
 | doc/ | specification, interface, integration datasheet, floorplan, verification plan, review |
 | runs/ | run table, run records and the layout picture |
@@ -221,7 +221,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its checks, `signoff run --early` on the placed
-database and the floorplan check on a bad input. Other targets:
+database, the floorplan check on a bad input, and the BIST fault map on the
+RTL (`make sim-bist-map`) with its two bad inputs. Other targets:
 
 | Target | Does |
 |---|---|
@@ -235,7 +236,8 @@ database and the floorplan check on a bad input. Other targets:
 | make paths | worst path of each unit-to-unit class on the hand-off layout, in each mode |
 | make signoff | everything to GDS and through the ECO, then the sign-off command, the views, their check and the project's checks on the hand-off (HANDOFF=base stops at the routed block; SIGNOFF_FLAGS=--record writes a configuration's figures) |
 | make check-floorplan | floorplan and scan targets on a database (DATABASE=) |
-| make sim | scan shift, TAP, BIST and four-state simulations on the netlist |
+| make sim | scan shift, TAP, BIST and four-state simulations on the netlist, and the BIST fault map |
+| make sim-bist-map | the BIST fault map: the RTL with one stuck cell in each of the 14 macros in turn, each run expected to capture exactly that macro's fail flag through the TAP |
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
