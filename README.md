@@ -241,7 +241,7 @@ RTL (`make sim-bist-map`) with its two bad inputs. Other targets:
 | make sim-bad | the same checks on bad inputs, each expected to fail |
 | make picture | the README's layout picture of the hand-off layout (PICTURE_DATABASE=, PICTURE=) |
 
-CI (`.ci/run`, which runs `make -j2 ci`) passed in 7 min 16 s in a fresh
-clone with an empty HOME at commit 693b6fd, with the default thread counts
+CI (`.ci/run`, which runs `make -j2 ci`) passed in 6 min 42 s in a fresh
+clone with an empty HOME at commit 8eae0b4, with the default thread counts
 (NUM_CORES=8 for the flow, CI_CORES=4 for the sign-off command), alone on
 the machine. Later commits change only this README and records.
